@@ -23,3 +23,8 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 88.56 by 64.80 um, the core at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5739

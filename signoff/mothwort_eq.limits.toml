@@ -73,3 +73,9 @@ min = 16
 [[goal]]
 figure = "bench_training_cycles"
 max = 40
+
+# Outline at RTL freeze: the 2:1 bounding box of the L, 602.64 by 301.32 um,
+# from the tile's core at 58% utilization; sign-off's figure reads the box
+[[goal]]
+figure = "die_area_um2"
+max = 181588
