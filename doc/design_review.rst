@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who got only the requirements and the plan. They worked concrete cases
 through it and reported the faults below, each with the case that fails. A
-second reading of the plan added S1 to S5. The table gives the fix that is
+second reading of the plan added S1 to S5. The top's clock plan was redrawn
+during closure (the specification, Clock trees) and reviewed the same way,
+which added C1 to C6. The table gives the fix that is
 now in the specification and the test or run that covers each case. Bench
 runs are named as in ``design.json`` (``+test=NAME``), model checks are in
 ``model/test_model.py``, and flow checks are run by ``make ci``.
@@ -156,3 +158,62 @@ runs are named as in ``design.json`` (``+test=NAME``), model checks are in
      - Preamble words are staged; a commit bit in CTRL makes the correlator
        take all eight at the next accepted start.
      - Bench ``regport`` (new preamble written and committed under traffic).
+   * - C1
+     - A BUFx12 stage of the trunk takes about 42 to 45 ps at SS (34 to 37 ps
+       of cell delay), not 27, so the tile pins see about 380 to 410 ps at SS
+       and the registers 535 to 581 ps. Only the root buffer is common to a
+       top register and a tile register, so 5% OCV costs about 55 ps of setup
+       on a top-to-tile path and asks about 68 ps of data delay for hold at
+       FF.
+     - medium
+     - The figures are taken from the built trunk (46.5 ps a stage at SS and
+       26.3 ps at FF), and the repair after the tree and after global routing
+       covers the OCV cost at SS and FF.
+     - The trunk's report in the clock tree step's log and the stage report
+       at SS, TT and FF (runs/mothwort_eq_cts.rst); sign-off slack at the top.
+   * - C2
+     - With six equal segments a spur's turn does not fall on a buffer, so the
+       router lays 34.7 um where 67.2 um was planned, and the tile pins spread
+       by 14.8 ps at SS.
+     - medium
+     - A branch with a spur is split into segments out to the turn and
+       segments back, so that a buffer stands at the turn (the lower-left
+       branch has four of 63.1 um out and two of 75.3 um back).
+     - Tile pin arrivals after the trunk is built: 419.8 to 423.1 ps at SS and
+       236.5 to 239.4 ps at FF on run L's placement. Routed lengths are not
+       compared yet.
+   * - C3
+     - Horizontal runs route on M4 and vertical runs on M5, so branches with
+       more vertical wire arrive about 5 ps early at SS.
+     - low
+     - None in the plan. The matching is done on the built tree, and the
+       routed arrivals are read from extraction.
+     - Tile clock pin arrivals in sign-off and in flat timing of the routed
+       top. Not run yet on the new trunk.
+   * - C4
+     - The floorplan's figures disagree (3,015 um2 at 58% against a core of
+       5,412 um2) and a tile mirrored top to bottom has its clock pin 22.2 um
+       above its bottom edge, which unbalances its column.
+     - low
+     - The specification gives the synthesized area that the floorplan script
+       reads (3,127 um2, 57.8%). The trunk reads each column's pins and puts
+       the column point halfway between them, so a mirrored row keeps equal
+       legs. All 16 tiles are placed as drawn.
+     - Floorplan check in CI (tile orientation, outline and utilization).
+   * - C5
+     - No clock slew limit is stated, and repair names corners but not modes:
+       a scan link between tiles of different quarters needs about 78 ps of
+       data delay for hold at FF in shift mode.
+     - low
+     - The flow's constraints leave ``scan_en`` free, so the repair after the
+       tree and after global routing also mends the shift paths. Clock slew is
+       held to the sign-off limit at SS.
+     - Sign-off ``slack`` (shift mode at SS and FF) and ``electrical`` at the
+       top.
+   * - C6
+     - The reset release condition is the synchronizer's recovery time, not
+       its setup time.
+     - low
+     - Wording fixed in the specification (Resets).
+     - Not a test; the reset benches cover the release edge.
+

@@ -507,7 +507,7 @@ assert and for at least one edge of each clock to clear the registers of its
 domain. A shorter pulse is not supported.
 
 When ``rst_n`` rises ahead of ``clk`` edge E by at least the synchronizer's
-setup time, registers that load at edges up to E+1 are still reset, and the
+recovery time, registers that load at edges up to E+1 are still reset, and the
 first beat accepted is the one sampled at edge E+2. The same holds for
 ``reg_rst_n`` and ``reg_clk``: a request sampled at edge E+2 of ``reg_clk`` is
 the first one the port takes. Release close to an edge can add one cycle.
@@ -539,11 +539,13 @@ cells cannot be turned by 90 degrees. The top carries each tile's outputs to
 the nearest inner edge, at most about 280 um.
 
 The tile's size follows from its cell area at 58% utilization. At
-``TAPS = 5`` the synthesized tile with scan flops takes 3,015 um2, so its core
-is 86.40 by 62.64 um at an aspect ratio of 0.75 and its outline 88.56 by
-64.80 um. Three columns with two channels of 11.88 um and two rows with a
-channel of about 10.3 um then give ``H`` = 301.32 um, and a bounding box of
-602.64 by 301.32 um whose L covers 136,190 um2. The derivation is in the top
+``TAPS = 5`` the synthesized tile, counting each flop as its scan flop, takes
+3,127 um2. Its core is then 62.64 um high, the nearest multiple of 2.16 um to
+the height that an aspect ratio of 0.75 gives, and 86.40 um wide, which holds
+57.8%. The outline adds 1.08 um on each side, 88.56 by 64.80 um. Three columns
+with two channels of 11.88 um and two rows with a channel of about 10.3 um
+then give ``H`` = 301.32 um, and a bounding box of 602.64 by 301.32 um whose
+L covers 136,190 um2. The derivation is in the top
 floorplan record in ``runs/``.
 
 Clock trees
@@ -557,18 +559,110 @@ The tile's tree drives its 1,533 scan flops and six clock gates. Its insertion
 delay, between 155 and 201 ps at SS and between 92 and 119 ps at FF, stands in
 the tile's timing views as the clock tree path of its clock pin.
 
-The top's tree drives the top's registers, its clock gates and the 16 tile
-clock pins from ``clk``, and a small tree of its own from ``reg_clk``. The tree
-builder reads each tile's insertion delay from the view and drives the tile
-clock pins that much earlier, so that the tiles' registers are clocked with
-the top's. Clock gates stand at one level only: a gate drives registers and
-buffers, never another gate. Registers on the paths of the top's ports must be
-clocked within 50 ps of the mean arrival of their clock.
+The top's tree has two parts: a trunk from ``clk`` to 16 tile clock pins and
+to the root of the top's own logic, and below that root a tree that the tree
+builder makes for the top's registers and clock gates, as it does inside each
+tile. The trunk is built by script from the floorplan, so that every branch has
+the same buffers and the same wire, and the tiles' registers and the top's
+registers therefore drift together between SS and FF. A branch that is
+balanced by buffers against a branch of long wire does not: cell delay at FF is
+a little over half of that at SS, while wire delay is the same at every corner
+in ASAP7.
+
+Trunk
+~~~~~
+
+The tiles' clock pins sit on their west edges, 42.6 um above the bottom edge,
+so each column of two tiles has its pins 75.3 um apart in the channel west of
+the column. The trunk has three levels, all of BUFx12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Length
+     - Segments
+   * - Quarter
+     - root buffer at the ``clk`` pin
+     - a quarter point in each of the three quarters
+     - 403.2 um
+     - 6 of 67.2 um
+   * - Column
+     - quarter point
+     - a column point for each of its three columns
+     - 110.7 um
+     - 2 of 55.3 um
+   * - Pin
+     - column point
+     - the column's two tile clock pins
+     - 40.7 um
+     - 1
+
+A quarter point stands where the middle column's vertical channel meets the
+quarter's horizontal channel between its two rows (y = 75.5 um in the lower
+arm and 226.0 um in the upper-left arm). The lower-right quarter's branch runs
+straight east along the lower arm's middle channel. The lower-left and
+upper-left branches are shorter by nature (101.9 and 255.8 um) and end in a
+spur that runs on past the quarter point along the channel and back to it, so
+that all three are 403.2 um. A column point stands 3 um west of its column's
+pins, halfway between them. The side columns' branches run 100.4 um along the
+channel and 10.2 um up the column's channel. The middle column's branch runs
+10.2 um up and then 50.2 um on up its channel and back. A turn back always
+falls on a buffer, so each segment is routed at its planned length.
+
+In the lower-left quarter the west column holds the top's own logic instead of
+two tiles. Its column point drives the roots of the top's tree.
+
+Every path from ``clk`` to a tile clock pin therefore passes nine BUFx12 and
+554.5 um of wire, and every such path is the same down to the legalization of
+its buffers.
+
+The top's tree
+~~~~~~~~~~~~~~
+
+The tree builder runs with the tile clock pins disconnected, so it builds
+only the top's register tree and the tree of its clock gates, from the clock
+pin, and balances them against each other inside the two west slots. Both are
+short trees of buffers, as in a tile. The trunk is then put between the pin
+and the roots that the tree builder made.
+
+The top's tree and a tile's tree do not have the same insertion. After the
+trunk is built, the mean clock arrival of the top's registers is compared
+with that of the tile registers (the tile pin's arrival plus the mean of the
+tile's insertion) at SS, and the difference is made up with BUFx12 stages,
+each driving 10 um of wire, at the top's column point or at the tile column
+points. These are stages like the trees' own, so the match holds at FF.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+A BUFx12 stage that drives 67 um of M5 and the next buffer's 1.16 fF adds
+about 9 ps of wire delay (0.5 x 19.3 ohm/um x 0.172 fF/um x 67 um squared, and
+the wire's resistance into the next input) to about 18 ps of its own at SS,
+or about 27 ps. Nine stages give about 220 ps at SS and about 145 ps at FF at
+the tile pins, or about 400 ps and 250 ps at the tile registers with the
+tiles' own trees.
+
+Skew between tile registers of different tiles is the tile's own spread (46 ps
+at SS between its shortest and longest branch) plus a few ps from legalization
+of the trunk's buffers. Skew between the top's registers and the tiles' is the
+residue of the stage matching, at most half a stage (about 13 ps at SS), plus
+the drift between the top's tree and a tile's tree, which are built alike.
+
+Registers on the paths of the top's ports must be clocked within 50 ps of the
+mean arrival of their clock. The stage A registers sit in the top's tree and
+the soft output registers in the tiles, next to their pins.
+
+Repair
+~~~~~~
 
 Timing is repaired after each tree at SS and FF with the constraints read
-again, since the port budgets count from the mean arrival of the built tree.
-The tile keeps 9 ps of hold margin in its repair and 6 ps at sign-off, because
-hold inside a block reads a few ps worse in flat timing. The top keeps 5 ps.
+again, since the port budgets count from the mean arrival of the built tree,
+and again after global routing. The tile keeps 9 ps of hold margin in its
+repair and 6 ps at sign-off, because hold inside a block reads a few ps worse
+in flat timing. The top keeps 5 ps.
 
 Power
 -----

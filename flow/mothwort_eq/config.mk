@@ -65,6 +65,8 @@ export GPL_TIMING_DRIVEN = 1
 # 50 rounds inflating cells, while global routing of that placement overflowed
 # only in 34 bins, all in one strip beside the upper-left tiles.
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_registers.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_port_registers_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
@@ -73,11 +75,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 
 # Clock tree
-# The tree is estimated on M5, where it is routed with M4, and built of BUFx12
-# as in the tile. The tree builder reads each tile's insertion delay from its
-# timing view and drives the tile clock pins that much earlier.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
+# The tree builder makes the top's own register and clock-gate trees from the
+# clk pin with the tiles disconnected. The trunk to the tiles and to those
+# trees is built after it by script, of BUFx12 on wires estimated on M5.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Mean register arrival inside the tile from its clock pin, at SS and FF, on
+# the routed tile, by which the trunk matches the top's trees to the tiles'
+export TILE_INSERTION_SS ?= 209.4
+export TILE_INSERTION_TT ?= 157.7
+export TILE_INSERTION_FF ?= 128.3
+export TILE_REGISTERS ?= 1533
 
 # Repair after the tree
 # Timing is repaired in POST_CTS_TCL, once the constraints have been read
@@ -94,15 +103,6 @@ export SETUP_SLACK_MARGIN = 20
 # of its moves a minute. They are mended first by plain buffers.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_hold_mend.tcl
 
-# Repair after global routing is left out. On this top it took 50 minutes for
-# hold alone, and its incremental global routing had not ended 30 minutes
-# later, while setup after the tree had met the period with placement
-# parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# Detailed routing
-# The router stalls on the hold buffers that crowd the west edge beside the
-# rx_data pins (run L: about 1,000 violations left from iteration 4 on, each
-# iteration 10 minutes on one or two threads). It stops after iteration 6, so
-# that the flow writes its final files and sign-off reports what is left.
-export DETAILED_ROUTE_END_ITERATION ?= 6
+# Repair after global routing mends slew, capacitance, setup and hold on the
+# routed estimates of the long sample and coefficient buses
+export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,5 +1,8 @@
 # Top timing repair after the clock tree
 
+# Build the trunk to the tiles and the top's own trees
+source $::env(FLOW_SCRIPTS)/top_clock_tree.tcl
+
 # Read the constraints again, so that the port budgets count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1

@@ -64,8 +64,14 @@ foreach {check count} {max 20 min 10} {
 }
 
 # Summarize clock arrivals at the top's registers and at the tile clock pins
-# Each tile adds its own insertion delay (its view's clock tree path) to the
-# arrival at its clock pin.
+# Each tile adds its own insertion delay to the arrival at its clock pin. A
+# register's arrival is the middle of its early and late arrival.
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+proc arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
 if { $stage >= 4 } {
   foreach clock {clk reg_clk} {
     set late {}
@@ -85,6 +91,29 @@ if { $stage >= 4 } {
   puts [format "tile clock pins late %.1f to %.1f, early %.1f to %.1f, %d pins" \
     [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
     [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] [llength $late]]
+
+  # Compare the port registers with the mean of every clk register, counting
+  # each tile's registers at its pin's arrival plus the tile's mean insertion
+  if { [llength $::env(CORNERS)] == 1 && [info exists ::env(TILE_INSERTION_$::env(CORNERS))] } {
+    set insertion $::env(TILE_INSERTION_$::env(CORNERS))
+    set top_pins [get_pins -of_objects [get_cells [all_registers -cells -clock clk -edge_triggered] \
+      -filter "ref_name != eq_tile"] -filter "is_clock"]
+    set top_times [lmap pin $top_pins { arrival $pin }]
+    set tile_times [lmap pin $tile_pins { expr { [arrival $pin] + $insertion } }]
+    set tile_registers $::env(TILE_REGISTERS)
+    set overall [expr { ([tcl::mathop::+ {*}$top_times] + $tile_registers * [tcl::mathop::+ {*}$tile_times]) \
+      / ([llength $top_times] + $tile_registers * [llength $tile_times]) }]
+    set port_pins [get_pins -of_objects [get_cells [all_registers -cells -clock clk -edge_triggered] \
+      -filter "full_name =~ u_distributor.a_*"] -filter "is_clock"]
+    set port_times [lmap pin $port_pins { arrival $pin }]
+    puts [format "%s mean register arrival %.1f: top registers %.1f to %.1f (mean %.1f), tile registers at mean insertion %.1f to %.1f" \
+      $::env(CORNERS) $overall [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] [mean $top_times] \
+      [tcl::mathfunc::min {*}$tile_times] [tcl::mathfunc::max {*}$tile_times]]
+    puts [format "%s rx_ port registers %.1f to %.1f, %d registers, worst %+.1f ps from the mean" \
+      $::env(CORNERS) [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] [llength $port_times] \
+      [expr { abs([tcl::mathfunc::min {*}$port_times] - $overall) > abs([tcl::mathfunc::max {*}$port_times] - $overall) \
+        ? [tcl::mathfunc::min {*}$port_times] - $overall : [tcl::mathfunc::max {*}$port_times] - $overall }]]
+  }
 }
 
 # Count the top's own cells
