@@ -588,12 +588,12 @@ the column. The trunk has three levels, all of BUFx12:
      - root buffer at the ``clk`` pin
      - a quarter point in each of the three quarters
      - 403.2 um
-     - 6 of 67.2 um
+     - 6
    * - Column
      - quarter point
      - a column point for each of its three columns
      - 110.7 um
-     - 2 of 55.3 um
+     - 2
    * - Pin
      - column point
      - the column's two tile clock pins
@@ -603,14 +603,20 @@ the column. The trunk has three levels, all of BUFx12:
 A quarter point stands where the middle column's vertical channel meets the
 quarter's horizontal channel between its two rows (y = 75.5 um in the lower
 arm and 226.0 um in the upper-left arm). The lower-right quarter's branch runs
-straight east along the lower arm's middle channel. The lower-left and
-upper-left branches are shorter by nature (101.9 and 255.8 um) and end in a
-spur that runs on past the quarter point along the channel and back to it, so
-that all three are 403.2 um. A column point stands 3 um west of its column's
-pins, halfway between them. The side columns' branches run 100.4 um along the
-channel and 10.2 um up the column's channel. The middle column's branch runs
-10.2 um up and then 50.2 um on up its channel and back. A turn back always
-falls on a buffer, so each segment is routed at its planned length.
+straight east along the lower arm's middle channel in six segments of 67.2 um.
+The lower-left and upper-left branches are shorter by nature (101.9 and 255.8
+um) and end in a spur that runs on past the quarter point along the channel
+and back to it, so that all three are 403.2 um. A column point stands 3 um
+west of its column's pins, halfway between them. The side columns' branches
+run 100.4 um along the channel and 10.2 um up the column's channel, in two
+segments of 55.3 um. The middle column's branch runs 10.2 um up and then
+50.2 um on up its channel and back.
+
+A buffer stands at the turn of every spur, so that the router lays each
+segment at its planned length. A branch with a spur therefore has segments of
+two lengths, one for the way out and one for the way back: four of 63.1 um and
+two of 75.3 um in the lower-left quarter, five of 65.9 um and one of 73.7 um
+in the upper-left quarter, and 60.4 um and 50.2 um in a middle column.
 
 In the lower-left quarter the west column holds the top's own logic instead of
 two tiles. Its column point drives the roots of the top's tree.
@@ -628,28 +634,44 @@ pin, and balances them against each other inside the two west slots. Both are
 short trees of buffers, as in a tile. The trunk is then put between the pin
 and the roots that the tree builder made.
 
-The top's tree and a tile's tree do not have the same insertion. After the
-trunk is built, the mean clock arrival of the top's registers is compared
-with that of the tile registers (the tile pin's arrival plus the mean of the
-tile's insertion) at SS, and the difference is made up with BUFx12 stages,
-each driving 10 um of wire, at the top's column point or at the tile column
-points. These are stages like the trees' own, so the match holds at FF.
+The top's tree and a tile's tree do not have the same insertion. The tile's
+registers are clocked on average 209.4 ps after its clock pin at SS, 157.7 ps
+at TT and 128.3 ps at FF (the mean over its 1,533 registers on the routed
+tile). The top's tree is deeper, because the tree builder delays its register
+tree to match the clock gates' branches. After the trunk is built, the mean
+clock arrival of the top's registers is compared with that of the tile
+registers (each tile pin's arrival plus the tile's mean), late at SS and early
+at FF. BUFx12 stages are then added one at a time in front of every tile
+column's pins (or of the top's roots, whichever side is earlier), each about
+10 um from the last, for as long as the larger of the two gaps shrinks. These
+are stages like the trees' own, so the match holds at both corners.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
 
 A BUFx12 stage that drives 67 um of M5 and the next buffer's 1.16 fF adds
-about 9 ps of wire delay (0.5 x 19.3 ohm/um x 0.172 fF/um x 67 um squared, and
-the wire's resistance into the next input) to about 18 ps of its own at SS,
-or about 27 ps. Nine stages give about 220 ps at SS and about 145 ps at FF at
-the tile pins, or about 400 ps and 250 ps at the tile registers with the
-tiles' own trees.
+about 8 ps of wire delay (0.5 x 19.3 ohm/um x 0.172 fF/um x 67 um squared, and
+the wire's resistance into the next input) to 34 to 37 ps of its own at SS.
+On the built trunk a stage averages 46.5 ps late at SS and 26.3 ps early at
+FF, so the tile pins see about 420 ps at SS and 238 ps at FF before matching.
 
-Skew between tile registers of different tiles is the tile's own spread (46 ps
-at SS between its shortest and longest branch) plus a few ps from legalization
-of the trunk's buffers. Skew between the top's registers and the tiles' is the
-residue of the stage matching, at most half a stage (about 13 ps at SS), plus
-the drift between the top's tree and a tile's tree, which are built alike.
+On run L's placement the top's registers were clocked on average 61 ps later
+than the tiles' at SS and 24 ps later at FF, and two matching stages left
+7 ps at SS and 5 ps at FF. On run M's placement the top's tree came out 82 ps
+later at SS and 36 ps at FF, and three stages left 1.7 ps and 9.0 ps. The
+tile pins then lie within 8 ps of each other at both corners.
+
+Skew between tile registers of different tiles is the tile's own spread (30 ps
+at SS between its earliest and latest register) plus those 8 ps. The top's
+registers spread by about 46 ps at SS about their mean, mostly between the
+register tree and the clock gates' branches.
+
+The mean insertion is about 700 ps at SS. Only the root buffer is common to a
+top register and a tile register, so 5% OCV takes about 70 ps from every path
+between the top and a tile at SS, and about 40 ps at FF. The input ports see
+the same: their minimum input delay counts from the mean arrival, so a stage A
+register needs about 85 ps of input delay for hold at SS and 60 ps at FF,
+which the repair adds as delay cells beside each register.
 
 Registers on the paths of the top's ports must be clocked within 50 ps of the
 mean arrival of their clock. The stage A registers sit in the top's tree and

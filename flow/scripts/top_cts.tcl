@@ -14,8 +14,36 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair setup, then hold
+# Repair setup
 repair_timing_helper -setup
+
+# Delay each sample input ahead of its port register with HB4 delay cells, 50
+# ps each at SS. Its minimum input delay counts from the mean clock arrival,
+# so 5% OCV on both sides of about 680 ps of insertion asks about 90 ps of
+# hold, which plain buffers would give only in chains of seven.
+set delay_cell HB4xp67_ASAP7_75t_L
+set delay_step 50.0
+set count 0
+foreach register [get_cells u_distributor.a_data*] {
+  set pin [get_pins -of_objects $register -filter "lib_pin_name == D"]
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF" || $slack >= 0} {
+    continue
+  }
+  set cells [expr {int(ceil(-$slack / $delay_step))}]
+  lassign [[[ord::get_db_block] findInst [get_full_name $register]] getLocation] x y
+  for {set index 0} {$index < $cells} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -location [list [expr {$x / 1000.0 - 1.0}] [expr {$y / 1000.0}]] \
+      -buffer_name input_delay_$count -net_name input_delay_$count
+    incr count
+  }
+}
+puts "Added $count input delay cells"
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+# Repair hold
 repair_timing_helper -hold
 
 # Legalize the repair cells and connect their supplies
