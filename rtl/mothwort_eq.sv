@@ -52,6 +52,7 @@ module mothwort_eq
   logic [15:0]            tile_soft_valid;
   logic [15:0]            tile_soft_start;
   logic [15:0]            tile_scan_out;
+  logic [8:0]             chain_end;
 
   logic                   acc_en;
   logic                   acc_write;
@@ -79,8 +80,17 @@ module mothwort_eq
   logic                   w_singular;
   logic                   w_tag;
 
-  // Chains are stitched after synthesis.
-  assign scan_out = '0;
+  // scan chain ends
+  // Chain k runs through u_tile_2k and then u_tile_2k+1, and chain 8 holds
+  // only the reg_clk flops. The top's own flops are spliced in after the tiles
+  // once they are placed, so chain 8 is a plain wire until then.
+  for (genvar chain = 0; chain < 8; chain++) begin : g_chain
+    assign chain_end[chain] = tile_scan_out[2*chain + 1];
+  end
+  assign chain_end[8] = scan_in[8];
+
+  // Hold every chain output low outside test mode
+  assign scan_out = chain_end & {9{scan_mode}};
 
   // outputs of the tile at position 0
   assign soft_valid = tile_soft_valid[0];
@@ -152,7 +162,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[0]),
     .err_sign  (err_sign[0]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[0]),
     .scan_out  (tile_scan_out[0])
   );
 
@@ -169,7 +179,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[1]),
     .err_sign  (err_sign[1]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[0]),
     .scan_out  (tile_scan_out[1])
   );
 
@@ -186,7 +196,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[2]),
     .err_sign  (err_sign[2]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[1]),
     .scan_out  (tile_scan_out[2])
   );
 
@@ -203,7 +213,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[3]),
     .err_sign  (err_sign[3]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[2]),
     .scan_out  (tile_scan_out[3])
   );
 
@@ -220,7 +230,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[4]),
     .err_sign  (err_sign[4]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[2]),
     .scan_out  (tile_scan_out[4])
   );
 
@@ -237,7 +247,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[5]),
     .err_sign  (err_sign[5]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[4]),
     .scan_out  (tile_scan_out[5])
   );
 
@@ -254,7 +264,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[6]),
     .err_sign  (err_sign[6]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[3]),
     .scan_out  (tile_scan_out[6])
   );
 
@@ -271,7 +281,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[7]),
     .err_sign  (err_sign[7]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[6]),
     .scan_out  (tile_scan_out[7])
   );
 
@@ -288,7 +298,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[8]),
     .err_sign  (err_sign[8]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[4]),
     .scan_out  (tile_scan_out[8])
   );
 
@@ -305,7 +315,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[9]),
     .err_sign  (err_sign[9]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[8]),
     .scan_out  (tile_scan_out[9])
   );
 
@@ -322,7 +332,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[10]),
     .err_sign  (err_sign[10]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[5]),
     .scan_out  (tile_scan_out[10])
   );
 
@@ -339,7 +349,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[11]),
     .err_sign  (err_sign[11]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[10]),
     .scan_out  (tile_scan_out[11])
   );
 
@@ -356,7 +366,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[12]),
     .err_sign  (err_sign[12]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[6]),
     .scan_out  (tile_scan_out[12])
   );
 
@@ -373,7 +383,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[13]),
     .err_sign  (err_sign[13]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[12]),
     .scan_out  (tile_scan_out[13])
   );
 
@@ -390,7 +400,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[14]),
     .err_sign  (err_sign[14]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (scan_in[7]),
     .scan_out  (tile_scan_out[14])
   );
 
@@ -407,7 +417,7 @@ module mothwort_eq
     .soft_start(tile_soft_start[15]),
     .err_sign  (err_sign[15]),
     .scan_en   (scan_en),
-    .scan_in   (1'b0),
+    .scan_in   (tile_scan_out[14]),
     .scan_out  (tile_scan_out[15])
   );
 

@@ -32,7 +32,7 @@ sdc = ["constraints/mothwort_eq.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the flops of the top and of every tile are swapped for scan flops and stitched by location after placement, the tiles joined into the top's chains, and every clock gate takes scan_en on its test enable"
+reason = "the top's flops are swapped for scan flops after synthesis and spliced by location into the chains after placement, between the two tiles that the RTL wires into each chain and its output gate, so only the chain ports are rewired; every clock gate takes scan_en on its test enable"
 
 # Clock domain crossings
 [[crossing]]

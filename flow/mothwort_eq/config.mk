@@ -66,7 +66,6 @@ export GPL_TIMING_DRIVEN = 1
 # only in 34 bins, all in one strip beside the upper-left tiles.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
-export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 
 # Final report
