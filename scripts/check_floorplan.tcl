@@ -43,16 +43,39 @@ proc pin_layers {bterm} {
   return [lsort -unique $layers]
 }
 
-# Return the sinks that a scan chain reaches from a net, through buffers: the
-# scan inputs of flops and tiles and the chain's output ports
+# Find the input port behind a net, through buffers
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Return the sinks that a scan chain reaches from a net, through buffers and
+# through an AND2 gate with scan_mode on its other input: the scan inputs of
+# flops and tiles and the chain's output ports. Each sink comes with the gate
+# that it was reached through, if any.
 proc chain_sinks {net} {
   set sinks {}
-  set nets [list $net]
+  set nets [list [list $net ""]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net gate
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend sinks $bterm
+        lappend sinks [list $bterm $gate]
       }
     }
     foreach iterm [$net getITerms] {
@@ -61,12 +84,22 @@ proc chain_sinks {net} {
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      set follow ""
       if {$pin eq "SI" || ([[$inst getMaster] isBlock] && $pin eq "scan_in")} {
-        lappend sinks $inst
-      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend sinks [list $inst $gate]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set follow [list $gate]
+      } elseif {[string match AND2* $master] && $gate eq ""} {
+        set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+        if {[driving_port [$other getNet]] eq "scan_mode"} {
+          set follow [list [$inst getName]]
+        }
+      }
+      if {[llength $follow]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] [lindex $follow 0]]
           }
         }
       }
@@ -122,7 +155,7 @@ proc clock_port {inst} {
 # Trace every chain of a block from its scan_in ports, and hold the chains to
 # the scan plan: every register a scan flop except the reset synchronizers,
 # each scan flop in exactly one chain, and one clock per chain
-proc check_chains {level block} {
+proc check_chains {level block gated} {
   set scan_flops {}
   set plain {}
   set synchronizers 0
@@ -170,9 +203,18 @@ proc check_chains {level block} {
         lappend faults "$start splits or stops after $length elements ([llength $sinks] next)"
         break
       }
-      set sink [lindex $sinks 0]
+      lassign [lindex $sinks 0] sink gate
       if {[string match *dbBTerm* $sink]} {
         set end [$sink getName]
+        if {$gated && $gate eq ""} {
+          lappend faults "$start reaches $end without an output gate on scan_mode"
+        } elseif {!$gated && $gate ne ""} {
+          lappend faults "$start passes gate $gate"
+        }
+        break
+      }
+      if {$gate ne ""} {
+        lappend faults "$start passes gate $gate before [$sink getName]"
         break
       }
       if {[dict exists $visited [$sink getName]]} {
@@ -355,7 +397,7 @@ verdict "tile supply pins" [expr {$supply_layers eq "M5"}] \
 
 # Check the scan chain of the tile
 puts "Tracing the tile's scan chain"
-check_chains tile $block
+check_chains tile $block 0
 
 # Top, once it is placed
 if {$::env(CHECK_TOP_DB) eq ""} {
@@ -539,6 +581,6 @@ verdict "top signal pin layers" [expr {[llength $signal_layers] && [llength $abo
 
 # Check the scan chains of the top
 puts "Tracing the top's scan chains"
-check_chains top $block
+check_chains top $block 1
 
 finish

@@ -32,8 +32,10 @@ case $target in
     netlists=("$tile_netlist" "$top_netlist")
     defines=()
     # Chains 0 to 7 shift on clk and chain 8 on reg_clk, as the shift
-    # constraints time them.
+    # constraints time them. Chain k passes u_tile_2k and then u_tile_2k+1,
+    # as the RTL wires them, and chain 8 passes no tile.
     clocks=clk,clk,clk,clk,clk,clk,clk,clk,reg_clk
+    tiles=$(for chain in 0 1 2 3 4 5 6 7; do printf 'u_tile_%d+u_tile_%d,' $((2 * chain)) $((2 * chain + 1)); done)
     ;;
   *)
     fail "target '$target' is neither tile nor top"
@@ -52,7 +54,7 @@ scripts/scan/cell_models.sh build/scan/cells
 status=0
 rm -f "$work/expect.args" "$work/chains.txt" "$work/run.log"
 top_option=()
-[ "$target" = top ] && top_option=(--top "$top_netlist")
+[ "$target" = top ] && top_option=(--top "$top_netlist" --tiles "$tiles")
 python3 scripts/scan/chains.py --ports build/scan/cells/ports.v --tile "$tile_netlist" "${top_option[@]}" \
   --clocks $clocks --args "$work/expect.args" --table "$work/chains.txt" | tee "$work/trace.log" || status=1
 [ -s "$work/expect.args" ] || fail "the trace wrote no chain lengths"

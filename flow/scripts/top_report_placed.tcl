@@ -95,8 +95,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "Instances and pins over the notch: $intruders"
 
-# Find the next chain element behind a net, through buffers: a flop's SI, a
-# tile's scan_in or an output pin
+# Find the input port behind a net, through buffers
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Find the next chain element behind a net, through buffers and the output
+# gate on scan_mode: a flop's SI, a tile's scan_in or an output pin
 proc next_in_chain {net depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
@@ -111,7 +131,13 @@ proc next_in_chain {net depth} {
   if {$depth > 0} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      set through [string match BUF* $master]
+      if {[string match AND2* $master]} {
+        set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+        set through [expr {[driving_port [$other getNet]] eq "scan_mode"}]
+      }
+      if {[$iterm isInputSignal] && $through} {
         set found [next_in_chain [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
         if {$found ne ""} {
           return $found

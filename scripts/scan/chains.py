@@ -270,24 +270,27 @@ def source(design, net, clock=False):
             return f"{instance}/{pin} ({master})", inversions
 
 
-# Walk a chain back from its output port to its input port
+# Walk a chain back from its output port to its input port. Between the
+# last element and the port the chain may pass one AND2 gate whose other input
+# comes from scan_mode, which holds the output low outside test mode.
 def trace(design, output, input_port, tile_chains):
     net = design.find(output)
     start = design.find(input_port)
     elements = []
     inverters = 0
     visited = set()
+    gate = None
     while net != start:
         driver = design.driver.get(net)
         if driver is None:
             constant = design.constants.get(net)
             where = f"constant {constant}" if constant else "an undriven net"
-            return elements, inverters, f"breaks at {where} ({net}) after {len(elements)} elements"
+            return elements, inverters, gate, f"breaks at {where} ({net}) after {len(elements)} elements"
         if driver[0] == "port":
-            return elements, inverters, f"reaches port {driver[1]} instead of {input_port}"
+            return elements, inverters, gate, f"reaches port {driver[1]} instead of {input_port}"
         instance, pin = driver
         if instance in visited:
-            return elements, inverters, f"loops at {instance}"
+            return elements, inverters, gate, f"loops at {instance}"
         visited.add(instance)
         master = design.master(instance)
         if kind(master) in ("buffer", "inverter") and pin == "Y":
@@ -300,11 +303,19 @@ def trace(design, output, input_port, tile_chains):
         elif master in tile_chains and pin == "scan_out":
             elements.append(instance)
             net = design.pin_net(instance, "scan_in")
+        elif master.startswith("AND2") and pin == "Y" and not elements and gate is None:
+            inputs = [design.pin_net(instance, name) for name in ("A", "B")]
+            roots = [source(design, input_net) for input_net in inputs]
+            modes = [index for index, (root, parity) in enumerate(roots) if root == "scan_mode" and not parity % 2]
+            if len(modes) != 1:
+                return elements, inverters, gate, f"passes through {instance} ({master}) without scan_mode on one input"
+            gate = instance
+            net = inputs[1 - modes[0]]
         else:
-            return elements, inverters, f"passes through {instance}/{pin} ({master})"
+            return elements, inverters, gate, f"passes through {instance}/{pin} ({master})"
         if net is None or net.startswith("const:"):
-            return elements, inverters, f"breaks at the scan input of {instance} ({net or 'open'})"
-    return elements, inverters, None
+            return elements, inverters, gate, f"breaks at the scan input of {instance} ({net or 'open'})"
+    return elements, inverters, gate, None
 
 
 class Verdicts:
@@ -318,12 +329,12 @@ class Verdicts:
 
 
 # Trace every chain of one module and check its flops and tiles
-def check_module(design, chains, tile_chains, verdict):
+def check_module(design, chains, tile_chains, verdict, gated=False, planned_tiles=None):
     module = design.module
     results = []
     on_chain = {}
     for index, (output, input_port, clock) in enumerate(chains):
-        elements, inverters, problem = trace(design, output, input_port, tile_chains)
+        elements, inverters, gate, problem = trace(design, output, input_port, tile_chains)
         flops = [element for element in elements if design.master(element) not in tile_chains]
         tiles = [element for element in elements if design.master(element) in tile_chains]
         length = len(flops) + sum(tile_chains[design.master(tile)]["length"] for tile in tiles)
@@ -343,6 +354,15 @@ def check_module(design, chains, tile_chains, verdict):
                 wrong.append(f"{element} on {root}{' inverted' if parity % 2 else ''}")
         verdict(f"{label} clock", not wrong,
                 f"{len(elements)} elements on {clock}" if not wrong else f"{len(wrong)} off {clock}, first {wrong[0]}")
+
+        # Check the output gate and the tiles against the RTL's chains
+        if gated:
+            verdict(f"{label} output gate", gate is not None,
+                    f"{gate} ({design.master(gate)}) with scan_mode" if gate else "no gate on scan_mode")
+        if planned_tiles is not None:
+            order = list(reversed(tiles))
+            verdict(f"{label} tiles", order == planned_tiles[index],
+                    f"{' '.join(order) or 'none'}, planned {' '.join(planned_tiles[index]) or 'none'}")
 
         # Keep a synchronizer's first stage off the chain end
         last = elements[0] if elements else ""
@@ -419,6 +439,8 @@ def main():
     parser.add_argument("--tile", required=True, help="tile netlist")
     parser.add_argument("--top", help="top netlist with the tile as a black box")
     parser.add_argument("--clocks", required=True, help="clock of each chain, comma separated")
+    parser.add_argument("--tiles", help="tiles of each top chain from input to output, chains separated by "
+                                        "commas and tiles by '+', for example u_tile_0+u_tile_1,,")
     parser.add_argument("--args", required=True, help="plusargs for the testbench")
     parser.add_argument("--table", required=True)
     options = parser.parse_args()
@@ -452,7 +474,12 @@ def main():
             if len(bits) != len(clocks):
                 raise NetlistError(f"{top.name} has {len(bits)} scan inputs, {len(clocks)} chain clocks given")
             chains = [(f"scan_out[{index}]", f"scan_in[{index}]", clocks[index]) for index in range(len(bits))]
-            results = check_module(top_design, chains, tile_chains, verdict)
+            planned = None
+            if options.tiles is not None:
+                planned = [[tile for tile in chain.split("+") if tile] for chain in options.tiles.split(",")]
+                if len(planned) != len(bits):
+                    raise NetlistError(f"{top.name} has {len(bits)} scan inputs, tiles given for {len(planned)} chains")
+            results = check_module(top_design, chains, tile_chains, verdict, gated=True, planned_tiles=planned)
     except (NetlistError, OSError, IndexError, ValueError) as error:
         print(f"Scan trace FAIL: {error}", flush=True)
         return 1
