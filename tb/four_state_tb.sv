@@ -179,6 +179,17 @@ module four_state_tb;
     end
   end
 
+  // Count the clk edges at which a chain output is not 0 outside test mode.
+  // The output gate holds it low from power-up, reset or not.
+  int scan_out_high = 0;
+
+  always @(negedge clk) begin
+    if (scan_mode === 1'b0 && scan_out !== '0) begin
+      if (scan_out_high == 0) $display("%0.1f ns: scan_out is %b with scan_mode at 0", $realtime, scan_out);
+      scan_out_high++;
+    end
+  end
+
   // Take a read on the register port
   task automatic read_register(logic [7:0] address);
     int wait_edges;
@@ -258,6 +269,9 @@ module four_state_tb;
     end
     $display("Release edge E is clk edge %0d and reg_clk edge %0d; every control output must be known from E+2",
              core_release_edge, port_release_edge);
+    $display("scan_out not 0 with scan_mode at 0 at %0d of %0d clk edges: %s", scan_out_high, core_edge,
+             verdict(scan_out_high == 0, 1'b1));
+    if (scan_out_high != 0) failures++;
 
     if (failures != 0) begin
       $display("Four-state FAIL, failed checks: %0d", failures);
