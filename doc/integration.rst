@@ -41,6 +41,7 @@ In ``shift`` both clocks run at 100 MHz from the tester with ``scan_en`` and
 ``scan_out[7:0]`` on ``clk``, each through two tiles, and bit 8 on
 ``reg_clk``. In ``scan_mode`` the resets act directly from their pins. The
 chains invert, because the scan flip-flops have only an inverted output.
+``scan_out`` is 0 while ``scan_mode`` is 0.
 
 Hand-off views
 --------------

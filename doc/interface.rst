@@ -131,13 +131,13 @@ Top ports
      - 9
      - bit 8 ``reg_clk``, others ``clk``
      - south
-     - chain inputs
+     - chain inputs (see Scan)
    * - ``scan_out``
      - out
      - 9
      - bit 8 ``reg_clk``, others ``clk``
      - south
-     - chain outputs
+     - chain outputs, 0 while ``scan_mode`` is 0
 
 Port budgets in ``func`` count from the mean clock arrival at the registers:
 400 ps of input delay on ``rx_``, 350 ps of output delay on ``soft_``, and
@@ -324,6 +324,24 @@ Requests that meet
      - the load wins and the update is dropped
    * - Training load and the broadcast counter at 63
      - the broadcast register takes the trained coefficients
+
+Scan
+----
+
+Every ``scan_out`` bit is 0 whenever ``scan_mode`` is 0, whatever its chain
+holds, from power-up on and whether or not a reset has been applied. While
+``scan_en`` is 0, ``scan_in`` changes no register.
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1. Each rising edge of a
+chain's clock then moves its bits one flop on: ``clk`` for chains 0 to 7 and
+``reg_clk`` for chain 8. Chain k of 0 to 7 enters tile ``u_tile_2k`` at
+``scan_in[k]``, passes on to ``u_tile_2k+1`` and ends in the top's own flops,
+and chain 8 holds the register port's flops. Every scan flop passes on the
+complement of its bit, because the ASAP7 scan flop has only an inverted
+output, so a chain with an odd number of flops shifts out the complement of
+what went in. The number of the top's flops on each chain is set when the
+chains are stitched after placement. The scan shift record in ``runs/``
+gives each chain's length and polarity for the run that it names.
 
 Tile ports
 ----------

@@ -517,9 +517,40 @@ Scan
 
 Every register is a scan flip-flop except the reset synchronizers, which stay
 out of the chains because they assert asynchronously. Clock gates take
-``scan_en`` on their test enable. Chains never mix clocks. The tile has one
-chain; the top stitches each tile's chain into one of its ``clk`` chains and
-keeps one chain for the ``reg_clk`` domain.
+``scan_en`` on their test enable. Chains never mix clocks.
+
+The tile has one chain. The top has nine, eight on ``clk`` and one on
+``reg_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path from ``scan_in`` to ``scan_out``
+   * - k = 0 to 7
+     - ``clk``
+     - ``u_tile_2k``, then ``u_tile_2k+1``, then one eighth of the top's own
+       ``clk`` flops
+   * - 8
+     - ``reg_clk``
+     - every ``reg_clk`` flop of the register port
+
+Positions 2k and 2k+1 sit in neighbouring tile slots (see Floorplan), so the
+link between the two tiles of a chain is short. The RTL carries the tile
+links and the chain ends: ``scan_in[k]`` drives the chain input of
+``u_tile_2k``, whose chain output drives ``u_tile_2k+1``. The top's own flops
+become scan flops after synthesis and are spliced into each chain after
+placement, between its last tile and its output gate, in the order of their
+placed positions. In the RTL, chain 8 is a plain wire from ``scan_in[8]`` to
+its output gate. Only the chain ports differ between the RTL and the netlist,
+and the tiles' chain pins keep their RTL nets.
+
+Every ``scan_out`` bit is the AND of its chain's end and ``scan_mode``, so
+the chain outputs are 0 whenever ``scan_mode`` is 0, in functional operation
+and from the first moment after power-up. With ``scan_mode`` at 1 the last
+flop of the chain shows at ``scan_out``. In the RTL, which has no scan flops,
+chains 0 to 7 then read 0 and ``scan_out[8]`` follows ``scan_in[8]``.
 
 Floorplan
 ---------
@@ -537,6 +568,11 @@ tiles in the lower-right quarter along its horizontal inner edge. Every
 instance uses the one tile layout, placed as drawn or mirrored, because ASAP7
 cells cannot be turned by 90 degrees. The top carries each tile's outputs to
 the nearest inner edge, at most about 280 um.
+
+Symbol positions follow the soft output pins along the L: the upper-left
+quarter from its top row, then the lower-left quarter east of the top's own
+slots, then the lower-right quarter column by column. Positions 2k and 2k+1
+therefore always sit in neighbouring slots.
 
 The tile's size follows from its cell area at 58% utilization. At
 ``TAPS = 5`` the synthesized tile with scan flops takes 3,015 um2, so its core
