@@ -141,6 +141,16 @@ leave out taps unless stated.
      - 973 (router), 88 (deck)
      - 602.64 x 301.32 um L, 65,294 top cells, 55.7% with tiles
      - mothwort_eq_route.rst, mothwort_eq_signoff.txt
+   * - Top, tile chains in the RTL
+     - d94139b
+     - placed, logic and scan checks
+     - -2.8
+     - -0.055
+     - not judged
+     - not run
+     - not run
+     - 602.64 x 301.32 um L, 62,661 top cells
+     - mothwort_eq_scan_ports.rst
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
@@ -154,4 +164,6 @@ cells (eq_tile_placed.png) and the routed tile (eq_tile_routed.png).
 Other records of the routed top: flat timing (flat_timing.rst,
 flat_timing_L.txt), workload power (power_workloads.rst,
 power_workloads_L.txt), scan shift and four-state runs (scan_shift.rst), and
-the proof of the inverter's surviving mutant (inverter_shift.rst).
+the proof of the inverter's surviving mutant (inverter_shift.rst). The tile
+chains in the top's RTL and the gated scan outputs have a record of their own
+(mothwort_eq_scan_ports.rst).

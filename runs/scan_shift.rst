@@ -3,11 +3,15 @@ Scan shift and four-state simulations
 
 The tile has one chain from ``scan_in`` to ``scan_out`` through all of its
 scan flops. The top has nine. Chains 0 to 7 shift on ``clk``, and chain k
-runs through the top's own flops, then tiles ``u_tile_2k`` and
-``u_tile_2k+1``, then more of the top's flops. Chain 8 holds the ``reg_clk``
-flops of the register port. Every scan flop is an ASAP7 SDFHx1, whose only
-output is QN, so each flop inverts the bit that it passes on, and a chain
-with an odd number of flops shifts out the complement of what went in.
+runs from ``scan_in[k]`` through tiles ``u_tile_2k`` and ``u_tile_2k+1``,
+then through the top's own flops, and leaves through an AND2 gate with
+``scan_mode``. Chain 8 holds the ``reg_clk`` flops of the register port
+behind the same kind of gate. Runs F and L were stitched before the RTL
+carried the tile links and the gates (commit d94139b), with the top's flops
+on both sides of the tiles and no gate. Every scan flop is an ASAP7 SDFHx1,
+whose only output is QN, so each flop inverts the bit that it passes on, and
+a chain with an odd number of flops shifts out the complement of what went
+in.
 
 Running the checks
 ------------------
@@ -18,6 +22,8 @@ Running the checks
    scripts/scan_shift.sh top      # top final netlist with the tile netlist as eq_tile
    scripts/four_state.sh rtl      # the RTL files of design.json
    scripts/four_state.sh gates    # both final netlists
+   FOUR_STATE_DEPOSIT='u_correlator.total[1][12]$_DFFE_PP_' \
+     scripts/four_state.sh deposit  # both final netlists, one flop set to 0 and to 1
 
 The netlists default to the final ``6_final.v`` of each level.
 ``SCAN_TILE_NETLIST`` and ``SCAN_TOP_NETLIST`` (``FOUR_STATE_TILE_NETLIST``
@@ -30,11 +36,13 @@ flow's LVT and SLVT libraries by ``yosys read_liberty`` into
 
 The scan shift script first traces every chain in the netlist
 (``scripts/scan/chains.py``), from its ``scan_out`` port back to its
-``scan_in`` port through buffers, inverters, flops (QN to SI) and tiles. The
-trace fails on a break, on a cell other than a buffer or inverter in the
-path, on a flop clocked from the wrong port or an inverted clock, on a scan
-flop or tile on no chain, and on an SE pin that does not come from
-``scan_en``. It gives each chain's length and polarity (flops plus inverters,
+``scan_in`` port through buffers, inverters, flops (QN to SI) and tiles, and
+through the AND2 gate next to the port whose other input comes from
+``scan_mode``. The trace fails on a break, on any other cell in the path, on
+a top chain without that gate, on a top chain whose tiles are not
+``u_tile_2k`` and then ``u_tile_2k+1``, on a flop clocked from the wrong
+port or an inverted clock, on a scan flop or tile on no chain, and on an SE
+pin that does not come from ``scan_en``. It gives each chain's length and polarity (flops plus inverters,
 odd meaning inverted). The testbench (``tb/scan_shift_tb.sv``) then holds
 ``scan_mode`` and ``scan_en`` at 1 and pulses one clock at a time at 100 MHz,
 the ``clk`` chains with ``reg_clk`` held low and then chain 8 with ``clk``
@@ -196,7 +204,14 @@ leaves X, and from it the correlator result, SINGULAR, the broadcast
 coefficients and every tile's ``soft_data``. With the bit deposited at 0 or
 at 1 after reset, both runs read STATUS as 0x00000002 and every data output
 stayed known, so this is X pessimism of the gates rather than a dependence
-on the bit.
+on the bit. ``scripts/four_state.sh deposit`` repeats that test and compares
+the two runs, which give the RTL's coefficients exactly.
+
+From commit d94139b every ``scan_out`` bit is 0 while ``scan_mode`` is 0,
+and the testbench checks that value at every ``clk`` edge. The placed
+netlist of that RTL passes, and run L's final netlist fails the new check at
+784 of 785 edges. The figures are in the record "Tile chains in the top's
+RTL".
 
 What was not checked
 --------------------
@@ -207,7 +222,4 @@ What was not checked
   left to the shift-mode timing of sign-off.
 - Unknown values in shift. Verilator has two states, so the scan shift run
   starts from random values, and its X behaviour is not seen.
-- The chain order against the stitching plan. The trace reports which tiles
-  sit on each chain but does not require them to be ``u_tile_2k`` and
-  ``u_tile_2k+1``.
 - The clock gate model against the Liberty statetable, beyond its use here.
