@@ -44,8 +44,8 @@ The scan trace and the floorplan check now require the gate, and the trace
 requires the tiles of chain k to be ``u_tile_2k`` and then ``u_tile_2k+1``.
 
 The top was synthesized and placed with this RTL in a work area of its own
-(synthesis to detailed placement, 7 min 44 s on 3 threads, the tile views of
-run D), and the checks below ran on that placed database and on its netlist
+(synthesis in 2 min, floorplan to detailed placement in 7 min 44 s, on 3
+threads with the tile views of run D), and the checks below ran on that placed database and on its netlist
 written without the tap cells. Run L's figures come from its final netlist.
 
 .. list-table::
