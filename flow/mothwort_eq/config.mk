@@ -68,7 +68,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_registers.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_port_registers_release.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
-export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 
 # Final report
