@@ -282,7 +282,7 @@ proc add_matching_stage {groups name offset} {
   set index 0
   foreach loads $groups {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $loads 0]]] -filter "direction == output"]]
-    lassign [box_centre [[$block findInst [get_full_name $driver]] getBBox]] x y
+    lassign [box_centre [[sta::sta_to_db_inst $driver] getBBox]] x y
     set input [add_buffer $loads [list $x [expr {$y + $offset}]] ${name}_$index]
     lappend buffers [get_full_name [get_cells -of_objects [get_pins $input]]]
     incr index

@@ -31,7 +31,7 @@ foreach register [get_cells u_distributor.a_data*] {
     continue
   }
   set cells [expr {int(ceil(-$slack / $delay_step))}]
-  lassign [[[ord::get_db_block] findInst [get_full_name $register]] getLocation] x y
+  lassign [[sta::sta_to_db_inst $register] getLocation] x y
   for {set index 0} {$index < $cells} {incr index} {
     insert_buffer -buffer_cell $delay_cell -load_pins $pin \
       -location [list [expr {$x / 1000.0 - 1.0}] [expr {$y / 1000.0}]] \
