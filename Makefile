@@ -153,3 +153,23 @@ signoff: signoff-tile signoff-top scan-shift four-state power flat-timing figure
 
 clean:
 	rm -rf build/orfs build/signoff build/views build/views.placed
+
+# Views for chip integration from the routed databases, then their read-back
+# Build the routed levels and the tile's views first. TOP_RESULTS, TILE_RESULTS
+# and HANDOFF_TILE_VIEWS name the folders that the views are made from.
+HANDOFF_TILE_VIEWS ?= build/views
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK_DIR ?= build/handoff_check
+HANDOFF_THREADS ?= 3
+handoff_settings = HANDOFF_TOP_RESULTS=$(TOP_RESULTS) HANDOFF_TILE_RESULTS=$(TILE_RESULTS) \
+  HANDOFF_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
+
+.PHONY: handoff handoff-check
+
+handoff:
+	$(handoff_settings) scripts/handoff.sh
+	$(handoff_settings) scripts/handoff_check.sh
+
+handoff-check:
+	$(handoff_settings) scripts/handoff_check.sh

@@ -82,14 +82,16 @@ session extract_mothwort_eq openroad HANDOFF_STEP=extract HANDOFF_ODB="$top_resu
 session extract_eq_tile openroad HANDOFF_STEP=extract HANDOFF_ODB="$tile_results/6_final.odb" \
   HANDOFF_SPEF="$out/eq_tile.spef"
 
-# Resolve each mode's constraints on the built trees
+# Resolve each mode's constraints on the built trees, one corner a session
 for mode in func shift; do
-  session sdc_mothwort_eq_$mode openroad HANDOFF_STEP=sdc HANDOFF_ODB="$top_results/6_final.odb" \
-    HANDOFF_SPEF="$out/mothwort_eq.spef" HANDOFF_WITH_TILE=1 \
-    HANDOFF_SDC_IN="$root/constraints/mothwort_eq.$mode.sdc" HANDOFF_SDC_OUT="$out/mothwort_eq.$mode.sdc"
-  session sdc_eq_tile_$mode openroad HANDOFF_STEP=sdc HANDOFF_ODB="$tile_results/6_final.odb" \
-    HANDOFF_SPEF="$out/eq_tile.spef" HANDOFF_WITH_TILE=0 \
-    HANDOFF_SDC_IN="$root/constraints/eq_tile.$mode.sdc" HANDOFF_SDC_OUT="$out/eq_tile.$mode.sdc"
+  for corner in SS TT FF; do
+    session sdc_mothwort_eq_${mode}_$corner openroad HANDOFF_STEP=sdc HANDOFF_CORNER=$corner \
+      HANDOFF_ODB="$top_results/6_final.odb" HANDOFF_SPEF="$out/mothwort_eq.spef" HANDOFF_WITH_TILE=1 \
+      HANDOFF_SDC_IN="$root/constraints/mothwort_eq.$mode.sdc" HANDOFF_SDC_OUT="$out/mothwort_eq.$mode.$corner.sdc"
+    session sdc_eq_tile_${mode}_$corner openroad HANDOFF_STEP=sdc HANDOFF_CORNER=$corner \
+      HANDOFF_ODB="$tile_results/6_final.odb" HANDOFF_SPEF="$out/eq_tile.spef" HANDOFF_WITH_TILE=0 \
+      HANDOFF_SDC_IN="$root/constraints/eq_tile.$mode.sdc" HANDOFF_SDC_OUT="$out/eq_tile.$mode.$corner.sdc"
+  done
 done
 
 # Write the top's abstract
@@ -105,7 +107,7 @@ echo "  Copied $out/mothwort_eq.v and $out/eq_tile.v"
 for view in SS:slow TT:typical FF:fast; do
   corner=${view%%:*}
   session model_$corner sta HANDOFF_STEP=model HANDOFF_CORNER=$corner \
-    HANDOFF_SDC_IN="$out/mothwort_eq.func.sdc" HANDOFF_LIB="$out/mothwort_eq_${view#*:}.lib"
+    HANDOFF_SDC_IN="$out/mothwort_eq.func.$corner.sdc" HANDOFF_LIB="$out/mothwort_eq_${view#*:}.lib"
 done
 
 # Record the sources

@@ -56,25 +56,22 @@ if {$step eq "lef"} {
   exit 0
 }
 
-# Read the libraries of one corner, or of all three
-proc read_libraries {corners with_tile} {
-  foreach corner $corners {
-    set where [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach lib $::env(HANDOFF_LIBS_$corner) {
-      read_liberty {*}$where $lib
-    }
-    if {$with_tile} {
-      read_liberty {*}$where $::env(HANDOFF_TILE_LIB_$corner)
-    }
+# Read the libraries of one corner
+proc read_libraries {corner with_tile} {
+  foreach lib $::env(HANDOFF_LIBS_$corner) {
+    read_liberty $lib
+  }
+  if {$with_tile} {
+    read_liberty $::env(HANDOFF_TILE_LIB_$corner)
   }
 }
 
-# Resolve one mode's constraints for the built tree in mission mode
-# Every corner is loaded, so that each reference register is the one nearest
-# its clock's mean arrival at all three.
+# Resolve one mode's constraints for the built tree at one corner, as
+# sign-off reads them. Each corner has its own reference registers, the ones
+# nearest the mean arrival of their clock there.
 if {$step eq "sdc"} {
-  define_corners SS TT FF
-  read_libraries {SS TT FF} $::env(HANDOFF_WITH_TILE)
+  set corner $::env(HANDOFF_CORNER)
+  read_libraries $corner $::env(HANDOFF_WITH_TILE)
   read_db $::env(HANDOFF_ODB)
   read_spef $::env(HANDOFF_SPEF)
   set ::clock_tree_built 1
@@ -100,11 +97,11 @@ if {$step eq "sdc"} {
   set design [lindex [split [file tail $source] .] 0]
   set mode [dict get {func functional shift "scan shift"} [lindex [split [file tail $source] .] 1]]
   set file [open $sdc w]
-  puts $file "# $design $mode mode, resolved for the routed layout"
+  puts $file "# $design $mode mode at $corner, resolved for the routed layout"
   puts $file "#"
   puts $file "# Written from constraints/[file tail $source] on the built clock trees. Port"
   puts $file "# delays count from the clock's arrival at a reference register, the one"
-  puts $file "# nearest the mean arrival of its clock at SS, TT and FF:"
+  puts $file "# nearest the mean arrival of its clock at $corner:"
   puts $file [join $references \n]
   puts $file "set_units -time ps -capacitance fF"
   puts -nonewline $file $body
@@ -113,14 +110,14 @@ if {$step eq "sdc"} {
   exit 0
 }
 
-# Write the timing model of one corner, alone in its session, since a session
-# with several corners gives every model the slow corner's clock to output
-# The model is made from both levels' netlists flat. The tile's own views
-# leave out the slew of the top's clock at the tile pins, and a model made on
-# them came out up to 141 ps early on the soft outputs (run L, SS).
+# Write the timing model of one corner from both netlists flat
+# A session of its own keeps the model to its corner, since one with several
+# corners gives every model the slow corner's clock to output. The tile's own
+# views leave out the slew of the top's clock at the tile pins, and a model
+# made on them came out up to 141 ps early on the soft outputs (run L, SS).
 if {$step eq "model"} {
   set corner $::env(HANDOFF_CORNER)
-  read_libraries [list $corner] 0
+  read_libraries $corner 0
   read_verilog $::env(HANDOFF_OUT)/eq_tile.v
   read_verilog $::env(HANDOFF_OUT)/mothwort_eq.v
   link_design -no_black_boxes mothwort_eq
