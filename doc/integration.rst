@@ -16,7 +16,7 @@ run, and the tables marked for it are then filled in.
 Outline and notch
 -----------------
 
-The block is an L. Its bounding box is 602.64 by 301.32 um, and the
+The block is an L. Its bounding box is 602.64 by 301.32 um (run L), and the
 upper-right quarter (x from 301.32 to 602.64 um, y from 150.66 to 301.32 um)
 is left to the FEC decoder. The block puts no cell, wire, strap or pin into
 that quarter. The L covers 136,190 um2.
@@ -241,7 +241,8 @@ Positions are the pin centres along the edge.
 Supply
 ------
 
-The supply pins are the block's M9 straps, 75 for ``VDD`` and 75 for ``VSS``.
+The supply pins are the block's M9 straps, 75 for ``VDD`` and 75 for ``VSS``
+(run L).
 Each strap is 1.6 um wide, ``VDD`` straps are centred at x = 7.08 + 8k um and
 ``VSS`` straps at x = 3.08 + 8k um, and each runs from the south edge to the
 top of the L at its x (to y = 300.25 um in the west half and to 149.66 um
@@ -458,9 +459,9 @@ output, so each flop inverts the bit it passes on.
      - 120
      - true
 
-Each tile contributes one chain of 1,533 flops, and each ``clk`` chain holds
-643 or 644 of the top's own flops (run L, traced in the final netlist and
-shifted in simulation). To shift, you set ``scan_mode`` and ``scan_en`` to 1,
+Each tile contributes one chain of 1,533 flops (run D), and each ``clk``
+chain holds 643 or 644 of the top's own flops (run L, traced in the final
+netlist and shifted in simulation). To shift, you set ``scan_mode`` and ``scan_en`` to 1,
 hold both resets released, and clock ``clk`` and ``reg_clk`` at 100 MHz
 (shift timing was closed at that rate). The ``clk`` chains and chain 8 may be
 shifted together or apart. For capture, ``scan_en`` goes to 0 with
@@ -512,8 +513,9 @@ FF alike. The constraints come one file for each corner because their port
 delays count from the clock's arrival at a reference register, the one
 nearest the mean arrival at that corner, which each file names in its header.
 A single file chosen over all three corners moved the bound on the reset
-paths by 8.1 ps at SS against sign-off (run L), and per-corner files give
-sign-off's slack exactly.
+paths by 8.1 ps at SS against the project's constraints (run L), while the
+per-corner files give the same worst slack as those constraints in every
+path group at SS and FF.
 
 Each timing model is written alone in its own session, from both netlists
 flat with their parasitics and from the functional constraints without port
@@ -613,14 +615,15 @@ on ``rx_data`` (Gaussian, 4 codes rms per component) with ``rx_valid`` low.
      - Ratio to full load
    * - ``workload`` (full load)
      - 4,146
-     - 20 idle cycles, eight slots from cycle 20, each slot a packet with a
-       new channel, 30 idle cycles
+     - 20 idle cycles, eight slots from cycle 20, each a packet with a new
+       channel (8 packets), 30 idle cycles
      - 213.59
      -
    * - ``partial``
      - 4,146
-     - as full load, with packets in slots 0 and 4 only (one slot in four),
-       and four register reads from cycle 2,680, 90 cycles apart
+     - as full load, with packets in slots 0 and 4 only (2 packets, one
+       slot in four), and four register reads from cycle 2,680, 90 cycles
+       apart
      - 62.72
      - 29.36% (limit 40%)
    * - ``idle``
@@ -640,7 +643,9 @@ Open items
 ----------
 
 Run L fails sign-off on the items below, which stand in the sign-off's list of
-open items. Each one affects what you receive.
+open items. Each one affects what you receive. Two more rows of that list
+concern only how sign-off declares the tiles' scan inputs, and are left out
+here.
 
 .. list-table::
    :header-rows: 1
