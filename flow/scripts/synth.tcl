@@ -15,6 +15,15 @@ foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
   setattr -mod -set keep_hierarchy 1 $module
 }
 
+# Map arrays to flops as declared
+# Inside synth, the memory passes join words that load together into one wide
+# word and drop bit columns that are always written as constants, so the flops
+# take the names of other words and bits (result[1][0] for result[4][0],
+# carry_q[0][1] for carry_q[0][2]). Mapped here, every flop keeps its word and
+# bit.
+memory_collect
+memory_map
+
 # Elaborate to fine-grained cells
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
