@@ -141,6 +141,16 @@ leave out taps unless stated.
      - 973 (router), 88 (deck)
      - 602.64 x 301.32 um L, 65,294 top cells, 55.7% with tiles
      - mothwort_eq_route.rst, mothwort_eq_signoff.txt
+   * - Top, b7e6c41 synthesis
+     - 18f25c0
+     - synthesized, rtl check
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not run
+     - 45,693 top cells, 5,735.0 um2 of cells
+     - synthesis_register_names.rst
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
@@ -154,4 +164,6 @@ cells (eq_tile_placed.png) and the routed tile (eq_tile_routed.png).
 Other records of the routed top: flat timing (flat_timing.rst,
 flat_timing_L.txt), workload power (power_workloads.rst,
 power_workloads_L.txt), scan shift and four-state runs (scan_shift.rst), and
-the proof of the inverter's surviving mutant (inverter_shift.rst).
+the proof of the inverter's surviving mutant (inverter_shift.rst). The
+synthesis record (synthesis_register_names.rst) explains why the logic check
+failed on the correlator's arrays in run L.
