@@ -151,6 +151,16 @@ leave out taps unless stated.
      - not run
      - 602.64 x 301.32 um L, 62,661 top cells
      - mothwort_eq_scan_ports.rst
+   * - Top, b7e6c41 synthesis
+     - 18f25c0
+     - synthesized, rtl check
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not run
+     - 45,693 top cells, 5,735.0 um2 of cells
+     - synthesis_register_names.rst
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
@@ -166,4 +176,6 @@ flat_timing_L.txt), workload power (power_workloads.rst,
 power_workloads_L.txt), scan shift and four-state runs (scan_shift.rst), and
 the proof of the inverter's surviving mutant (inverter_shift.rst). The tile
 chains in the top's RTL and the gated scan outputs have a record of their own
-(mothwort_eq_scan_ports.rst).
+(mothwort_eq_scan_ports.rst). The
+synthesis record (synthesis_register_names.rst) explains why the logic check
+failed on the correlator's arrays in run L.
