@@ -584,6 +584,50 @@ then give ``H`` = 301.32 um, and a bounding box of 602.64 by 301.32 um whose
 L covers 136,190 um2. The derivation is in the top
 floorplan record in ``runs/``.
 
+Long buses
+~~~~~~~~~~
+
+The top's own logic in the two west slots drives three buses to the tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Loads
+     - Farthest pin
+   * - Coefficient broadcast (``u_lms`` to every tile's ``coef_data``)
+     - 280
+     - 16 tiles each
+     - about 510 um (``u_tile_15``)
+   * - Windows (stage B to each tile's ``win_data``)
+     - 120 a tile
+     - one tile each
+     - about 510 um
+   * - Error signs (each tile's ``err_sign`` to ``u_lms``)
+     - 4 a tile
+     - the LMS engine
+     - about 510 um
+
+Every tile takes these pins on its west edge, so the buses leave the west
+slots along the lower arm's three horizontal channels and along the upper
+arm's west strip and channels, and reach each tile in the vertical channel
+beside it. A tile leaves M6 and M7 free, so wires cross the tiles on those
+layers and the global router chooses them. Repeaters cannot stand on a tile,
+so they are legalized into the channels, which are 11.9 um wide between
+columns and 10.5 um between rows. The cells are the repair's own choice of
+BUFx2 to BUFx12: repair of slew and capacitance at placement, and repair of
+slew, capacitance, setup and hold at SS and FF after global routing, on the
+router's wires.
+
+A broadcast bit is one net of about 1,300 um that reaches every tile, so its
+delay at SS is set by the far tiles of the lower-right quarter. From the
+broadcast register to ``u_tile_15`` it must fit in one cycle less the 30 ps
+setup uncertainty and about 70 ps of OCV on the two clock paths (see Clock
+trees). If the routed broadcast cannot meet a cycle, a register stage is
+added at the far quarter, which the training schedule allows (35 of 40
+cycles are used).
+
 Clock trees
 -----------
 

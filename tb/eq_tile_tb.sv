@@ -194,6 +194,8 @@ module eq_tile_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #0.1;
       {coef_load, win_start, win_valid, rst_n, coef_data, win_data} = stim[cycle][STIM_BITS-1:0];
+      // Toggle the scan input, which no flop may take while scan_en is 0
+      scan_in = 1'($urandom);
       #(period_ns / 2.0 - 0.1);
       check_outputs(cycle);
       if (cycle % 1000 == 999)

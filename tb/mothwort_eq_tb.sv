@@ -581,6 +581,8 @@ module mothwort_eq_tb;
       edge_time = $realtime;
       #0.1;
       {rx_start, rx_valid, rx_data} = stim[cycle][769:0];
+      // Toggle the scan inputs, which no flop may take while scan_en is 0
+      scan_in = 9'($urandom);
       track_line(cycle);
       #(period_ns / 2.0 - 0.1);
       check_outputs(cycle);

@@ -105,3 +105,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_hold_mend.tcl
 # Repair after global routing mends slew, capacitance, setup and hold on the
 # routed estimates of the long sample and coefficient buses
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_repair.tcl
