@@ -14,3 +14,8 @@ if { [info commands ::odb::dbObstruction_destroy_any] eq "" } {
     }
   }
 }
+
+# Swap drivers over the slew limit to their SLVT twins, on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl

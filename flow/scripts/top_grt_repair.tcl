@@ -36,6 +36,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Swap the drivers still over the slew limit to their SLVT twins
+source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
+
 # Connect the supplies of the new cells
 global_connect
 
