@@ -761,10 +761,22 @@ Repair
 ~~~~~~
 
 Timing is repaired after each tree at SS and FF with the constraints read
-again, since the port budgets count from the mean arrival of the built tree,
-and again after global routing. The tile keeps 9 ps of hold margin in its
-repair and 6 ps at sign-off, because hold inside a block reads a few ps worse
-in flat timing. The top keeps 5 ps.
+again, since the port budgets count from the mean arrival of the built tree.
+Ahead of the hold repair, each stage A register gets HB4 delay cells (50 ps
+each at SS), as many as its hold slack asks, since its input needs about
+90 ps and plain buffers would give it in chains of seven.
+
+After global routing the stock repair mends slew, capacitance, setup and
+hold on the router's wires. A second pass then reads the constraints again,
+mends slew, repairs the setup endpoints that still miss, mends slew again
+and repairs hold, because setup moves can size a broadcast repeater up until
+its net is far over the slew limit. Drivers still over the limit are swapped
+to their SLVT twins, which have the same footprint, and the same swap is made
+on the routed database before the final report.
+
+The tile keeps 9 ps of hold margin in its repair and 6 ps at sign-off,
+because hold inside a block reads a few ps worse in flat timing. The top
+keeps 5 ps.
 
 Power
 -----
