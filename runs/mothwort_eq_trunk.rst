@@ -98,3 +98,59 @@ overflow a horizontal one at x 6.3 to 6.8 um beside the strip:
 The repair after the tree now puts HB4xp67 delay cells (50 ps each at SS)
 ahead of each sample register before hold repair, as many as its hold slack
 asks, so that an input needs two cells in place of seven buffers.
+
+Run N
+-----
+
+Run N placed the RTL with the tile chains wired in the top (commit e4b7636)
+and built the trunk (two matching stages, a gap of 12.4 ps). Before hold
+repair, 1,536 HB4 cells went ahead of the 768 sample registers (two each),
+which took the worst hold from -97.5 to -54.1 ps, and the repair then added
+1,484 BUFx2 where run M had added 6,921. Global routing had no overflow.
+Figures are in ``mothwort_eq_trunk_N.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run M
+     - Run N
+   * - ``rx_`` registers from the mean at the tree, SS / TT / FF
+     - +9.1 / -7.2 / -7.2 ps
+     - +24.8 / +18.8 / +16.0 ps
+   * - Tile clock pins, spread at SS, at the tree
+     - 8.2 ps
+     - 8.2 ps (471.3 to 479.5 ps)
+   * - Hold after repair at the tree, SS / TT / FF
+     - +16.2 / +9.0 / +4.9 ps
+     - +16.1 / +8.0 / +4.8 ps
+   * - Cells added for hold at the tree
+     - 6,921 BUFx2
+     - 1,536 HB4 and 1,484 BUFx2
+   * - Global routing overflow
+     - 29 (GRT-0116)
+     - 0
+
+The stock repair after global routing ended its setup repair at -33.5 ps
+(the path from ``scan_in[7]`` to ``u_tile_14``, see below), but the stage's
+own report read -311.9 ps on ``coef_data[96]`` to ``u_tile_14`` and 49 pins
+over the slew limit. The setup repair had sized the last repeater of that bit
+up to BUFx16f, which then drove eight tiles of the lower arm through 133 fF
+with 2.2 ns of slew. ``flow/scripts/top_grt_repair.tcl`` now runs a second
+pass in the global routing step (slew, setup on the endpoints that miss,
+slew again, hold). Run on run N's saved database, after which detailed
+routing was started again, it gave +2.4 ps of setup and +5.0 ps of hold with
+42 pins still 5 to 45 ps over the slew limit, all INVx2 and BUFx2 driving
+window nets to two tiles of the upper arm through about 200 um. Swapping
+those drivers to their SLVT twins left none, so the swap is made in the
+second pass and on the routed database before the final report.
+
+The path from ``scan_in[7]`` to ``u_tile_14`` only exists because the tile's
+timing view keeps its ``scan_in`` arc whatever ``scan_en`` holds. No flop
+takes its scan input while ``scan_en`` is 0, which the benches now show by
+toggling ``scan_in`` every cycle with every output still equal to the model,
+so functional setup is no longer timed from the scan inputs.
+
+At global routing the tile clock pins spread over 38 ps at SS (496.0 to
+534.0 ps), against 8.2 ps on placement estimates, since the router lays the
+trunk's segments on layers of different resistance (the design review, C3).
