@@ -105,4 +105,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_hold_mend.tcl
 # Repair after global routing mends slew, capacitance, setup and hold on the
 # routed estimates of the long sample and coefficient buses
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Leave a third of the slew limit to the coupling that extraction adds on the
+# long window and broadcast nets. Run N's repair met the limit on the router's
+# estimates, and extraction then read 234 pins over it, up to 457 ps.
+export SLEW_MARGIN = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_repair.tcl
