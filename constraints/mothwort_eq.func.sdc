@@ -71,14 +71,6 @@ set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 350 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
-# Drop setup from the scan inputs. While scan_en is 0 no scan flop takes its
-# scan input, which the benches show by toggling scan_in every cycle with
-# every output still equal to the model. The tile's timing view keeps its
-# scan_in arc whatever scan_en holds, so the wire from scan_in[k] to the first
-# tile of its chain would otherwise count against the core period. The shift
-# constraints time these ports at 100 MHz.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-
 # Scan pins of the reg_clk chain
 set_input_delay {*}$port_outside -max 400 [get_ports {scan_in[8]}]
 set_input_delay {*}$port_outside -min 0 [get_ports {scan_in[8]}]
