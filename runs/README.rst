@@ -167,8 +167,9 @@ Records: trial synthesis and the choice of ``TAPS``
 (eq_tile_*.txt), the top's floorplan and placement (mothwort_eq_*.rst), and
 the CI checks seen failing on damaged inputs (ci_checks.txt).
 
-Pictures: the placed top (mothwort_eq_placed.png), the routed top with its
-tiles drawn as boxes (mothwort_eq_routed.png, ``make pictures``), the tile's
+Pictures: the placed top (mothwort_eq_placed.png), the routed top of run N
+with its tiles drawn as boxes (mothwort_eq_routed.png, ``make pictures``),
+the routed top of run L (mothwort_eq_routed_L.png), the tile's
 cells (eq_tile_placed.png) and the routed tile (eq_tile_routed.png).
 
 Other records of the routed top: flat timing (flat_timing.rst,
