@@ -161,6 +161,26 @@ leave out taps unless stated.
      - not run
      - 45,693 top cells, 5,735.0 um2 of cells
      - synthesis_register_names.rst
+   * - Top, run M
+     - 18f25c0
+     - global routing, failed
+     - +12.2 (tree)
+     - 0 (tree)
+     - +4.9 (tree, FF)
+     - 29 (GRT-0116)
+     - not run
+     - 602.64 x 301.32 um L, 60,156 top cells
+     - mothwort_eq_trunk.rst, mothwort_eq_trunk_M.txt
+   * - Top, run N
+     - e4b7636
+     - routed, sign-off run
+     - +7.1 (final report), -87.0 (flat)
+     - 0 (final report)
+     - -2.4 (final report), -9.9 (flat, FF)
+     - 0
+     - 0 (router, 7 iterations)
+     - 602.64 x 301.32 um L, 56,981 top cells, 55.4% with tiles
+     - mothwort_eq_trunk.rst, mothwort_eq_trunk_N.txt, mothwort_eq_route_N.rst
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
