@@ -273,9 +273,9 @@ beyond what the chip's budget keeps outside the block.
      - Run
    * - Top grid, from the M9 points
      - 2.0%
-     - ``VSS`` 3.13% (21.9 mV), ``VDD`` 2.63% (18.4 mV), worst among the hold
-       buffers at the west edge (7.6, 63.2 um)
-     - run L, over its share
+     - ``VSS`` 2.47% (17.3 mV), ``VDD`` 2.23% (15.6 mV), worst at clock
+       buffers in the sample register strip at the west edge (9.3, 108.0 um)
+     - run N, over its share
    * - Tile, from the M5 points under the top's M6 straps
      - 1.0%
      - 0.44% (3.07 mV)
@@ -298,8 +298,8 @@ whole insertion delay inside their arcs, without the driver, so an input of a
 model needs its data some hundreds of picoseconds after the clock edge at the
 pin (see Views).
 
-The figures of run L are given below. The column of the next run is filled
-in from its views, its hand-off check and its sign-off when they are built.
+The figures of runs L and N are given below. Run N's come from its hand-off
+check, which read them at SS and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -307,39 +307,40 @@ in from its views, its hand-off check and its sign-off when they are built.
    * - Figure
      - Source
      - Run L, SS / TT / FF
-     - Next run
+     - Run N, SS / FF
    * - ``clk`` arrival at every register, tiles included, earliest to latest
        (clock tree path of the models, no driver)
      - models
      - 581.8 to 839.5 / 452.5 to 688.9 / 373.3 to 602.2 ps
-     - to be filled
+     - 591.0 to 728.3 / 382.6 to 472.1 ps
    * - ``clk`` mean arrival at the top's registers, BUFx4 driver (the
        budgets' reference)
      - sign-off
      - 695.1 / 537.1 / 448.1 ps
-     - to be filled
+     - 650.7 / 413.1 ps
    * - ``reg_clk`` arrival at every register, earliest to latest
      - models
      - 115.5 to 126.3 / 86.3 to 94.3 / 69.9 to 76.3 ps
-     - to be filled
+     - not read
    * - ``reg_clk`` mean arrival at the registers, BUFx4 driver
      - sign-off
      - 135.5 / 100.1 / 80.0 ps
-     - to be filled
+     - 139.8 / 83.0 ps
    * - Slew at the ``clk`` pin, BUFx4 driver
      - hand-off check
      - 39.5 ps at SS, 21.1 ps at FF
-     - to be filled
+     - 14.1 ps at SS, 7.2 ps at FF
    * - Slew at the ``reg_clk`` pin, BUFx4 driver
      - hand-off check
      - 25.4 ps at SS, 13.6 ps at FF
-     - to be filled
+     - 33.3 ps at SS, 17.7 ps at FF
 
 Inside the block the top's tree drives each tile's clock pin, and each tile
-has its own tree of about 155 to 201 ps at SS (run D). In run L the top's
-clock reaches the root buffer of ``u_tile_9`` with 486 ps of slew at SS, and
-that tile's soft output registers are clocked up to 117.3 ps after the mean
-(flat timing of run L).
+has its own tree of about 155 to 201 ps at SS (run D). The top's trunk gives
+every tile clock pin the same nine BUFx12 stages (the specification, Clock
+trees). In run N's flat timing every port register, the tiles' soft output
+registers included, is clocked within 44.5 ps of the mean at SS, where run L
+read up to 117.3 ps.
 
 Port timing
 -----------
@@ -616,84 +617,67 @@ on ``rx_data`` (Gaussian, 4 codes rms per component) with ``rx_valid`` low.
      - 4,146
      - 20 idle cycles, eight slots from cycle 20, each a packet with a new
        channel (8 packets), 30 idle cycles
-     - 213.59
+     - 209.46
      -
    * - ``partial``
      - 4,146
      - as full load, with packets in slots 0 and 4 only (2 packets, one
        slot in four), and four register reads from cycle 2,680, 90 cycles
        apart
-     - 62.72
-     - 29.36% (limit 40%)
+     - 58.66
+     - 28.00% (limit 40%)
    * - ``idle``
      - 2,000
      - no packet, noise with ``rx_valid`` low, stray valid beats at cycles
        300 to 302, 700 and 1,000, an ``rx_start`` without ``rx_valid`` at 900,
        and six register reads
-     - 12.88
-     - 6.03% (limit 15%)
+     - 8.85
+     - 4.22% (limit 15%)
 
-The figures are those of run L with run D's tiles. The tiles draw 180.09 mW of
-the full load. Fill, tap cells and the grid draw nothing in these figures,
+The figures are those of run N with run D's tiles (run L gave 213.59 mW,
+29.36% and 6.03%). The tiles draw 180.09 mW of the full load. Fill, tap cells and the grid draw nothing in these figures,
 and the zero-delay simulation counts no glitches. The workload power record
 in ``runs/`` gives the method and what it leaves out.
 
 Open items
 ----------
 
-Run L fails sign-off on the items below, which stand in the sign-off's list of
-open items. Each one affects what you receive. Two more rows of that list
-concern only how sign-off declares the tiles' scan inputs, and are left out
-here.
+Run N fails sign-off on the items below, which stand in the sign-off's list of
+open items. Each one affects what you receive.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run L)
+     - Figure (run N)
      - What it means for you
-   * - Routing
-     - 973 router violations left when detailed routing stopped, almost all
-       in a 10 by 20 um box at the west edge beside ``rx_data``; sign-off reads
-       959
-     - the GDS is not clean there
-   * - LVS
-     - 60 shorts in the same box
-     - the layout does not match the netlist there
-   * - DRC
-     - 84 spacing markers on M4, M5, V4 and V5 in the same box, and 4 V6
-       markers in the grid's via arrays at the west edge
-     - as above
+   * - Slew and capacitance
+     - 234 pins over 320 ps at SS (worst 457 ps), 30 at TT and 35 at FF, on
+       the window and broadcast nets to the tiles of the upper arm; one pin
+       at 93.2 fF against 92.16 fF
+     - transitions there are slower than the library characterizes; sign-off
+       timing still meets at every corner
    * - Static drop
-     - ``VSS`` 3.13%, ``VDD`` 2.63% against 2.0%, among the west-edge hold
-       buffers
+     - ``VSS`` 2.47%, ``VDD`` 2.23% against 2.0%, at clock buffers in the
+       sample register strip
      - see Supply
-   * - Setup and hold
-     - setup -219.1 ps at SS on the coefficient broadcast (384 endpoints);
-       hold -48.1 ps at FF (1,187 endpoints, both modes) on data and scan
-       paths, and -22.6 ps at SS and -35.8 ps at TT on the scan link from
-       ``u_tile_10`` to ``u_tile_11``
-     - the block does not meet 1.0 GHz at SS, nor hold at FF
-   * - Port skew
-     - 55.6 ps (SS), 55.9 ps (TT) and 60.5 ps (FF) against 50 ps; flat at
-       SS the tile port registers reach +117.3 ps (``u_tile_9``)
-     - the budgets above are short by that much at some port registers
-   * - Slew
-     - over 320 ps on 507 pins at SS, worst 590 ps, on the broadcast's
-       repeaters
-     - part of the setup miss
-   * - Flat timing
-     - setup -307.2 ps at SS, hold -20.7 ps at SS and -57.3 ps at FF; hold
-       inside the tiles -17.1 ps at FF flat against +4.2 ps alone
-     - flat timing is worse than the sign-off's timing on the tile views
-   * - Four-state simulation
-     - ``scan_out[2]``, ``[3]``, ``[6]`` and ``[7]`` stay unknown in
-       functional mode
-     - see Scan
+   * - Clock slew
+     - one clock pin at 65.7 ps at TT against 60 ps
+     - none beyond that register's timing, which meets
    * - Equivalence of 224 registers
-     - registers in the correlator's and the inverter's carry-save stages
-       differ from the RTL or are undecided; gate-level simulation passes
-     - not yet examined
+     - run N was synthesized before the fix that keeps each array flop's RTL
+       name, so the check pairs those flops with the wrong RTL bits;
+       gate-level simulation passes
+     - none; the netlist is the synthesized one
+   * - Flat timing
+     - setup -87.0 ps at SS on 32 broadcast endpoints in ``u_tile_14`` and
+       ``u_tile_15``; hold -9.9 ps at FF on 7 scan endpoints in ``u_tile_8``;
+       hold inside the tiles -2.4 ps at FF flat against +4.2 ps alone
+     - flat timing is worse than the sign-off's timing on the tile views
+   * - Timing models
+     - the late clock to output of ``soft_data`` is up to 10.4 ps earlier in
+       the model than in flat timing
+     - add that much to the model's ``soft_data`` arcs
    * - Tile hold margin
      - +4.2 ps at FF on one scan shift path (run D), under the 6 ps kept
        for flat timing
