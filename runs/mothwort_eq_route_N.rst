@@ -64,3 +64,50 @@ Run on that database with the SPEF read, in a session of its own, the swap
 of drivers over the slew limit to their SLVT twins took 210 drivers and left
 62 of 234 pins over the 320 ps limit, with setup and hold unchanged. It was
 not applied to run N.
+
+Sign-off
+--------
+
+``signoff run`` ran in full on the second final database with the files of
+commit 5f77e23 (``--record``, figures in ``signoff.csv``; excerpts in
+``mothwort_eq_signoff_N.txt``). Routing, LVS, slack (both modes at SS, TT and
+FF on the tile views), crossings, equivalence, gate-level simulation, grid,
+placement, macros, power, sdc, constrained and exceptions pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run L
+     - Run N
+   * - routing
+     - 959 violations
+     - pass
+   * - lvs
+     - 60 shorts
+     - pass
+   * - slack
+     - setup -219.1 ps (SS), hold -48.1 ps (FF)
+     - pass
+   * - clocks
+     - port skew 55.6 / 55.9 / 60.5 ps
+     - port skew passes; one clock pin at 65.7 ps of slew at TT (limit 60)
+   * - electrical
+     - 507 pins over the slew limit at SS (worst 590 ps)
+     - 234 at SS (worst 457 ps), 30 at TT, 35 at FF; one pin over
+       capacitance
+   * - ir
+     - 3.13% (VSS), 2.63% (VDD)
+     - 2.47% (VSS), 2.23% (VDD)
+   * - equiv and rtl, macros
+     - 16 tile ``scan_in`` pins
+     - pass
+   * - rtl, registers
+     - 224 differ
+     - 224 differ (synthesized before the fix)
+
+The drop is worst at clock buffers in the sample register strip, which holds
+the strip's registers, 1,536 HB4 cells and the repair's buffers over 110 um
+of the west edge, fed by the top's M5 straps every 10.8 um. The slew misses
+sit on window and broadcast nets to the upper arm that met the limit on the
+router's estimates and not on extracted wires.
