@@ -182,6 +182,12 @@ leave out taps unless stated.
      - 602.64 x 301.32 um L, 56,981 top cells, 55.4% with tiles
      - mothwort_eq_trunk.rst, mothwort_eq_trunk_N.txt, mothwort_eq_route_N.rst
 
+The top's clock trunk and runs M and N through the tree and global routing
+are in mothwort_eq_trunk.rst (with mothwort_eq_trunk_M.txt and
+mothwort_eq_trunk_N.txt), run N's routing and sign-off in
+mothwort_eq_route_N.rst and mothwort_eq_signoff_N.txt, and the read-back of
+the hand-off views in handoff_check.txt.
+
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
 (eq_tile_*.txt), the top's floorplan and placement (mothwort_eq_*.rst), and
