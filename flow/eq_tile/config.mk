@@ -59,8 +59,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # Repair after the tree
-# Timing is repaired in POST_CTS_TCL, once the constraints have been read
-# again, because the port budgets count from the built tree.
+# POST_CTS_TCL puts one buffer between the clock pin and the tree, then
+# repairs timing with the constraints read again, because the port budgets
+# count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tile_cts.tcl
 export TILE_SDC := $(SDC_FILE)

@@ -1,5 +1,8 @@
 # Tile timing repair after the clock tree
 
+# Put one buffer between the clock pin and the tree
+source $::env(FLOW_SCRIPTS)/tile_clock_entry.tcl
+
 # Read the constraints again, so that the port budgets count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1
