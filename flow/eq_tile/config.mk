@@ -66,11 +66,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tile_cts.tcl
 export TILE_SDC := $(SDC_FILE)
 
-# Repair hold to 9 ps beyond the uncertainty. The tile must keep 6 ps,
-# because hold inside a block reads a few ps worse in flat timing, and
-# detailed routing has moved single scan shift paths by up to 5 ps after the
-# last repair.
-export HOLD_SLACK_MARGIN = 9
+# Repair hold to 13 ps beyond the uncertainty, so that the tile keeps 6 ps
+# at sign-off. In run D the worst scan shift path lost 6.0 ps from the repair
+# at global routing to the extracted layout, most of it in the clock's
+# arrival at its launch register behind a clock gate.
+export HOLD_SLACK_MARGIN = 13
 
 # Keep 40 ps of setup in every repair. From global routing to the extracted
 # layout, the worst paths from window_valid moved by up to 20 ps either way,
