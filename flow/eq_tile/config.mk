@@ -76,3 +76,11 @@ export HOLD_SLACK_MARGIN = 13
 # layout, the worst paths from window_valid moved by up to 20 ps either way,
 # mostly in the clock's arrival at their capture registers.
 export SETUP_SLACK_MARGIN = 40
+
+# Routing
+# Keep every wire between y = 0.256 and 64.085 um, the band that the tile's
+# abstract has closed since run D, so that the abstract stays the same from
+# one route to the next. The margins outside it stay free for the top.
+export TILE_WIRING_BOX = 0.256 64.085
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tile_wiring_box.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/tile_wiring_box_end.tcl

@@ -36,5 +36,42 @@ write_timing_model -library_name eq_tile_$::env(TILE_VIEW_NAME) $lib_file
 puts "Wrote $lib_file from $source at $corner"
 
 # Write the abstract, with every occupied layer closed over the core
-write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEW_DIR)/eq_tile.lef
-puts "Wrote $::env(TILE_VIEW_DIR)/eq_tile.lef"
+set lef_file $::env(TILE_VIEW_DIR)/eq_tile.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+# Close each obstruction over the whole wiring box, after checking that it
+# lies inside, so that the abstract does not follow the outermost wire
+proc microns { value } {
+  regsub {\.?0+$} [format %.3f $value] {}
+}
+lassign $::env(TILE_WIRING_BOX) box_bottom box_top
+set die [[ord::get_db_block] getDieArea]
+set width [expr { double([$die xMax]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+set box_rect [format "RECT  0 %s %s %s ;" [microns $box_bottom] [microns $width] [microns $box_top]]
+set stream [open $lef_file]
+set lines [split [read $stream] \n]
+close $stream
+set in_obstruction 0
+set closed 0
+set abstract {}
+foreach line $lines {
+  if { [string trim $line] eq "OBS" } {
+    set in_obstruction 1
+  } elseif { $in_obstruction && [string trim $line] eq "END" } {
+    set in_obstruction 0
+  } elseif { $in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2] } {
+    if { $x1 < 0 || $x2 > $width || $y1 < $box_bottom - 1e-4 || $y2 > $box_top + 1e-4 } {
+      error "obstruction $x1 $y1 $x2 $y2 of the abstract lies outside the wiring box"
+    }
+    set line $indent$box_rect
+    incr closed
+  }
+  lappend abstract $line
+}
+if { $closed == 0 } {
+  error "no obstruction in $lef_file"
+}
+set stream [open $lef_file w]
+puts -nonewline $stream [join $abstract \n]
+close $stream
+puts "Wrote $lef_file, $closed obstructions closed over the wiring box"
