@@ -84,3 +84,9 @@ export SETUP_SLACK_MARGIN = 40
 export TILE_WIRING_BOX = 0.256 64.085
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tile_wiring_box.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/tile_wiring_box_end.tcl
+
+# Take out single power-grid cuts that the router leaves in a spacing
+# violation with a signal wire on M3. A first route of the tile with the
+# clock entry buffer ended on one such violation, between the scan enable
+# tree and a VSS via stack under an M5 strap, through all 64 iterations.
+export REPAIR_PDN_VIA_LAYER = M3
