@@ -60,6 +60,16 @@ leave out taps unless stated.
      - 0 (router), deck clean
      - 5,738.7 um2 die, 24,020 cells, 59.1%
      - eq_tile_signoff.rst
+   * - Tile run E, clock entry buffer
+     - edb017e
+     - routed from run D's placement, sign-off run
+     - +40.6
+     - 0
+     - +9.8 (TT), +10.6 (FF), flat +9.9 (FF)
+     - 0
+     - 0 (router), deck clean
+     - 5,738.7 um2 die, 24,236 cells, 59.4%
+     - eq_tile_clock_entry.rst, flat_timing_E.txt
    * - Top A
      - 3 taps
      - placed

@@ -331,6 +331,11 @@ The design figures on the same files:
      - 25.9% (8,229.2 um2 in 31,823.5 um2)
      - no plan figure
 
+Tile run E drives each tile's tree from one buffer at its clock pin. On the
+same top, hold inside the tiles then reads +32.1 ps at SS and +9.9 ps at FF
+flat, against +32.5 and +10.6 ps for the tile alone, 0.7 ps lost at most
+(``flat_timing_E.txt``, ``eq_tile_clock_entry.rst``).
+
 Not checked
 -----------
 
