@@ -97,9 +97,12 @@ runs are named as in ``design.json`` (``+test=NAME``), model checks are in
    * - R9
      - Hold repaired to +2 ps inside a tile reads -2 to -4 ps in flat timing.
      - medium
-     - Every tile path is repaired with 6 ps of hold margin; the project's own
-       flat timing covers every path at SS and FF.
-     - Flat-timing run after routing, recorded in ``runs/`` (not run yet).
+     - One buffer at the tile's clock pin drives the whole tree, so that the
+       top's clock wire into a tile is common to every path inside it. The
+       tile keeps 6 ps of hold at sign-off (13 ps in its repair); the
+       project's own flat timing covers every path at SS and FF.
+     - Flat timing of run L with tile run E: hold inside the tiles within
+       0.3 ps of the tile alone (``runs/eq_tile_clock_entry.rst``).
    * - R10
      - The top's own logic does not fit 18,000 cells with twelve multipliers in
        flight.

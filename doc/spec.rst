@@ -546,6 +546,11 @@ channel of about 10.3 um then give ``H`` = 301.32 um, and a bounding box of
 602.64 by 301.32 um whose L covers 136,190 um2. The derivation is in the top
 floorplan record in ``runs/``.
 
+The tile's wiring stays between y = 0.256 and 64.085 um, and its abstract
+closes every layer that it uses over that band. The strips below and above
+are left to the top's wires, and the abstract does not change when the tile
+is routed again.
+
 Clock trees
 -----------
 
@@ -553,9 +558,13 @@ Both levels build their trees from BUFx12 with clock wires estimated on M5,
 where the tree is routed with M4. The platform's average clock wire is about
 2.7 times as resistive, and would lengthen every tree.
 
-The tile's tree drives its 1,533 scan flops and six clock gates. Its insertion
-delay, between 155 and 201 ps at SS and between 92 and 119 ps at FF, stands in
-the tile's timing views as the clock tree path of its clock pin.
+The tile's tree drives its 1,533 scan flops and six clock gates. One buffer
+(``clkbuf_pin``) beside the clock pin drives both roots of the tree, so that
+the pin has a single load. The top's wire into the tile and the slew it brings
+are then common to every path inside the tile, and flat timing reads the same
+hold there as the tile alone. The insertion delay, between 170 and 216 ps at
+SS and between 101 and 128 ps at FF (tile run E), stands in the tile's timing
+views as the clock tree path of its clock pin.
 
 The top's tree drives the top's registers, its clock gates and the 16 tile
 clock pins from ``clk``, and a small tree of its own from ``reg_clk``. The tree
@@ -567,8 +576,9 @@ clocked within 50 ps of the mean arrival of their clock.
 
 Timing is repaired after each tree at SS and FF with the constraints read
 again, since the port budgets count from the mean arrival of the built tree.
-The tile keeps 9 ps of hold margin in its repair and 6 ps at sign-off, because
-hold inside a block reads a few ps worse in flat timing. The top keeps 5 ps.
+The tile keeps 13 ps of hold margin in its repair and 6 ps at sign-off,
+because the extracted layout moves the tile's worst scan shift paths by up to
+6 ps after the last repair, at global routing. The top keeps 5 ps.
 
 Power
 -----
