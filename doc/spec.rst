@@ -584,6 +584,11 @@ then give ``H`` = 301.32 um, and a bounding box of 602.64 by 301.32 um whose
 L covers 136,190 um2. The derivation is in the top
 floorplan record in ``runs/``.
 
+The tile's wiring stays between y = 0.256 and 64.085 um, and its abstract
+closes every layer that it uses over that band. The strips below and above
+are left to the top's wires, and the abstract does not change when the tile
+is routed again.
+
 Long buses
 ~~~~~~~~~~
 
@@ -635,9 +640,13 @@ Both levels build their trees from BUFx12 with clock wires estimated on M5,
 where the tree is routed with M4. The platform's average clock wire is about
 2.7 times as resistive, and would lengthen every tree.
 
-The tile's tree drives its 1,533 scan flops and six clock gates. Its insertion
-delay, between 155 and 201 ps at SS and between 92 and 119 ps at FF, stands in
-the tile's timing views as the clock tree path of its clock pin.
+The tile's tree drives its 1,533 scan flops and six clock gates. One buffer
+(``clkbuf_pin``) beside the clock pin drives both roots of the tree, so that
+the pin has a single load. The top's wire into the tile and the slew it brings
+are then common to every path inside the tile, and flat timing reads the same
+hold there as the tile alone. The insertion delay, between 170 and 216 ps at
+SS and between 101 and 128 ps at FF (tile run E), stands in the tile's timing
+views as the clock tree path of its clock pin.
 
 The top's tree has two parts: a trunk from ``clk`` to 16 tile clock pins and
 to the root of the top's own logic, and below that root a tree that the tree
@@ -771,12 +780,11 @@ hold on the router's wires. A second pass then reads the constraints again,
 mends slew, repairs the setup endpoints that still miss, mends slew again
 and repairs hold, because setup moves can size a broadcast repeater up until
 its net is far over the slew limit. Drivers still over the limit are swapped
-to their SLVT twins, which have the same footprint, and the same swap is made
-on the routed database before the final report.
+to their SLVT twins, which have the same footprint.
 
-The tile keeps 9 ps of hold margin in its repair and 6 ps at sign-off,
-because hold inside a block reads a few ps worse in flat timing. The top
-keeps 5 ps.
+The tile keeps 13 ps of hold margin in its repair and 6 ps at sign-off,
+because the extracted layout moves the tile's worst scan shift paths by up to
+6 ps after the last repair, at global routing. The top keeps 5 ps.
 
 Power
 -----

@@ -59,19 +59,34 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_wires.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # Repair after the tree
-# Timing is repaired in POST_CTS_TCL, once the constraints have been read
-# again, because the port budgets count from the built tree.
+# POST_CTS_TCL puts one buffer between the clock pin and the tree, then
+# repairs timing with the constraints read again, because the port budgets
+# count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tile_cts.tcl
 export TILE_SDC := $(SDC_FILE)
 
-# Repair hold to 9 ps beyond the uncertainty. The tile must keep 6 ps,
-# because hold inside a block reads a few ps worse in flat timing, and
-# detailed routing has moved single scan shift paths by up to 5 ps after the
-# last repair.
-export HOLD_SLACK_MARGIN = 9
+# Repair hold to 13 ps beyond the uncertainty, so that the tile keeps 6 ps
+# at sign-off. In run D the worst scan shift path lost 6.0 ps from the repair
+# at global routing to the extracted layout, most of it in the clock's
+# arrival at its launch register behind a clock gate.
+export HOLD_SLACK_MARGIN = 13
 
 # Keep 40 ps of setup in every repair. From global routing to the extracted
 # layout, the worst paths from window_valid moved by up to 20 ps either way,
 # mostly in the clock's arrival at their capture registers.
 export SETUP_SLACK_MARGIN = 40
+
+# Routing
+# Keep every wire between y = 0.256 and 64.085 um, the band that the tile's
+# abstract has closed since run D, so that the abstract stays the same from
+# one route to the next. The margins outside it stay free for the top.
+export TILE_WIRING_BOX = 0.256 64.085
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/tile_wiring_box.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/tile_wiring_box_end.tcl
+
+# Take out single power-grid cuts that the router leaves in a spacing
+# violation with a signal wire on M3. A first route of the tile with the
+# clock entry buffer ended on one such violation, between the scan enable
+# tree and a VSS via stack under an M5 strap, through all 64 iterations.
+export REPAIR_PDN_VIA_LAYER = M3
