@@ -33,7 +33,34 @@ read_sdc $::env(PROJECT_ROOT)/constraints/eq_tile.func.sdc
 set lib_file $::env(TILE_VIEW_DIR)/eq_tile_$::env(TILE_VIEW_NAME).lib
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name eq_tile_$::env(TILE_VIEW_NAME) $lib_file
-puts "Wrote $lib_file from $source at $corner"
+
+# Give every input pin the slew limit of the kit's cells behind it (320 ps,
+# the libraries' default_max_transition). The model has no limit of its own,
+# so the top's repair and its slew check would otherwise pass any slew into
+# the tile: in top run N, coefficient bits reached u_tile_14 with 1.05 ns,
+# and flat timing read their input buffers 155 ps slower than the view did.
+set stream [open $lib_file]
+set text [read $stream]
+close $stream
+set limited 0
+set lines {}
+foreach line [split $text \n] {
+  lappend lines $line
+  if { [regexp {^\s*slew_derate_from_library\s*:} $line] } {
+    lappend lines "  default_max_transition : 320;"
+  }
+  if { [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
+    lappend lines "${indent}max_transition : 320;"
+    incr limited
+  }
+}
+if { $limited == 0 || [lsearch -regexp $lines {default_max_transition}] < 0 } {
+  error "No input pin or library header found in $lib_file"
+}
+set stream [open $lib_file w]
+puts -nonewline $stream [join $lines \n]
+close $stream
+puts "Wrote $lib_file from $source at $corner, $limited input pins limited to 320 ps of slew"
 
 # Write the abstract, with every occupied layer closed over the core
 set lef_file $::env(TILE_VIEW_DIR)/eq_tile.lef
