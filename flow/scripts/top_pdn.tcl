@@ -6,11 +6,16 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5 straps for the top's own cells, which pdngen keeps off the tiles
+# Rails and M5 straps for the top's own cells, which pdngen keeps off the tiles.
+# The straps stand 5.4 um apart, half the tile's pitch: in run N, with 10.8 um,
+# the static drop reached 2.47% (VSS) over the top's own logic in the west
+# slots, and with M1, M2, M5 and the vias up to V4 taken as ideal it read
+# 0.93%, so most of it lay in the rails between straps and in the stacks down
+# from M5. Halving the pitch quarters the rails' share and doubles the stacks.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
