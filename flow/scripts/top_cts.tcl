@@ -1,6 +1,8 @@
 # Top timing repair after the clock tree
 
-# Build the trunk to the tiles and the top's own trees
+# Move registers that hang above the leaves of the top's own trees down to a
+# leaf, then build the trunk to the tiles and to those trees
+source $::env(FLOW_SCRIPTS)/top_clock_leaves.tcl
 source $::env(FLOW_SCRIPTS)/top_clock_tree.tcl
 
 # Read the constraints again, so that the port budgets count from the mean
