@@ -80,11 +80,12 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Mean register arrival inside the tile from its clock pin, at SS and FF, on
-# the routed tile, by which the trunk matches the top's trees to the tiles'
-export TILE_INSERTION_SS ?= 209.4
-export TILE_INSERTION_TT ?= 157.7
-export TILE_INSERTION_FF ?= 128.3
+# Mean register arrival inside the tile from its clock pin, at SS, TT and FF,
+# on the routed tile (run E, with its clock entry buffer; one corner a
+# session), by which the trunk matches the top's trees to the tiles'
+export TILE_INSERTION_SS ?= 230.1
+export TILE_INSERTION_TT ?= 172.5
+export TILE_INSERTION_FF ?= 140.1
 export TILE_REGISTERS ?= 1533
 
 # Repair after the tree
