@@ -633,6 +633,15 @@ trees). If the routed broadcast cannot meet a cycle, a register stage is
 added at the far quarter, which the training schedule allows (35 of 40
 cycles are used).
 
+Each tile input takes the broadcast or window bit into a buffer of the kit,
+whose slew limit is 320 ps, and the tile's timing views carry that limit on
+every input pin, so that the top's repair and its slew check hold the bus to
+it at the tile's edge. The views' setup and hold constraints are single
+values that do not change with the slew at the pin, so the slew at a tile
+pin also moves flat timing away from the views: in run N, whose views had no
+limit, coefficient bits reached ``u_tile_14`` with 1.05 ns of slew at TT, and the
+tile's input buffer took 155 ps at SS in flat timing.
+
 Clock trees
 -----------
 
@@ -723,10 +732,19 @@ pin, and balances them against each other inside the two west slots. Both are
 short trees of buffers, as in a tile. The trunk is then put between the pin
 and the roots that the tree builder made.
 
+Every register hangs on a leaf of its tree. Where the tree builder leaves a
+register on a net that also drives clock buffers, the register is moved down
+to the output of the nearest of those buffers, stage by stage, before the
+trunk is built. Such a register would otherwise take its clock at the far end
+of a branch wire with the slew of a branch: in run N, ``u_lms.sum_exact[0]``
+hung on a clock gate's branch net with nine buffers over 61 um and had
+65.7 ps of clock slew at TT against 60 ps.
+
 The top's tree and a tile's tree do not have the same insertion. The tile's
-registers are clocked on average 209.4 ps after its clock pin at SS, 157.7 ps
-at TT and 128.3 ps at FF (the mean over its 1,533 registers on the routed
-tile). The top's tree is deeper, because the tree builder delays its register
+registers are clocked on average 230.1 ps after its clock pin at SS, 172.5 ps
+at TT and 140.1 ps at FF (the mean over its 1,533 registers on the routed
+tile of run E, one corner a session; run D, without the clock entry buffer,
+gave 209.4, 157.7 and 128.3 ps). The top's tree is deeper, because the tree builder delays its register
 tree to match the clock gates' branches. After the trunk is built, the mean
 clock arrival of the top's registers is compared with that of the tile
 registers (each tile pin's arrival plus the tile's mean), late at SS and early
@@ -800,3 +818,11 @@ drop along M5 between crossings belongs to the tile's share. The M6 pattern
 over the tiles is therefore fixed at the top (10.8 um pairs), and the tile's
 IR analysis is fed at the M5 points under those straps, not along the whole
 length of each strap.
+
+Outside the tiles, the top's own cells sit on M1 and M2 rails with M5 straps
+every 5.4 um, half the tile's pitch, because the top's own logic in the two
+west slots draws the densest current of the block. With straps every 10.8 um
+(run N) the static drop over that logic reached 2.47% on VSS, and an analysis
+of the same layout with M1, M2, M5 and the vias up to V4 made ideal read
+0.93%: most of the drop lay in the rails between straps and in the stacks
+down from M5, which the closer straps shorten.
