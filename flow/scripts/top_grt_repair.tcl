@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 # Repair only the endpoints that miss, since the stock repair has already
 # worked through those inside its margin
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

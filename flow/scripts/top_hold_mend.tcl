@@ -45,3 +45,10 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Keep repair_timing from removing buffers in this step. In run O's first
+# global routing the stock repair removed 44 buffers after the slew repair and
+# left coefficient pins of the far tiles at up to 1.1 ns of slew, and a removal
+# inside the incremental global routing of the second repair ended the step
+# on GRT-0228 (an edge usage of 65535, counted below zero).
+set ::env(SKIP_BUFFER_REMOVAL) 1
