@@ -1,0 +1,110 @@
+Mothwort-EQ top, run O
+======================
+
+Run O is the first top built stage by stage from synthesis with every flow
+step inside the flow itself: the top's RTL of commit e4b7636 (unchanged),
+synthesis with the arrays mapped first (b7e6c41), the routed tile of run E
+and its views, and the changes below, each made for a miss of run N. The
+floorplan, placement, tree and global routing ran with 8 threads, as
+``make top-final`` pins them (``TOP_CORES``); detailed routing and the finish
+ran with 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Miss of run N it answers
+   * - Tile run E and its views; the trunk matched to its insertion (230.1,
+       172.5 and 140.1 ps at SS, TT and FF, one corner a session)
+     - 98f7566, 5078e18
+     - flat hold inside the tiles (-2.4 ps at FF), the tile's 6 ps margin
+   * - Every tile input pin carries the kit's 320 ps slew limit in the views
+     - 400f8a5
+     - coefficient bits at ``u_tile_14`` with 1.05 ns of slew at TT, seen by
+       neither the repair nor the slew check; flat setup -87.0 ps
+   * - M5 straps of the top every 5.4 um instead of 10.8 um
+     - 014e2b6
+     - static drop 2.47% (VSS) and 2.23% (VDD)
+   * - Registers hung on a branch net of the top's tree moved to the nearest
+       leaf buffer
+     - da2984b
+     - clock slew 65.7 ps at TT at ``u_lms.sum_exact[0]``
+   * - Synthesis maps arrays before the memory passes
+     - b7e6c41
+     - 224 registers under other names (rtl, registers)
+   * - Second repair after global routing inside the flow, with a 30% slew
+       margin and no buffer removal
+     - 2e8bc30, 17fd329, 6c900ed
+     - slew over the limit after extraction on 234 pins
+
+Synthesis took 1 min 40 s; placement ended at -7.4 ps of setup (placement
+parasitics, ideal clocks; run N -3.3 ps). The resize step found 131 slew
+misses and inserted 193 buffers (run N: 36 and 63); the tile pins' new
+limit is taken to make the difference, which was not counted net by net.
+
+Clock tree
+----------
+
+The clock leaf step moved one register, again ``u_lms.sum_exact[0]``, one
+stage down. Its clock slew estimate after the tree is below that of the tile
+clock pins. The trunk took two matching stages in front of the tiles and left
+0.8 ps at SS and 6.8 ps at FF between the mean arrivals of the top's
+registers and the tiles' (the script's gap, the larger of the two, was
+12.4 ps in run N and 6.6 ps here before legalization). Before
+repair, setup was -73.7 ps and hold -102.1 ps; the sample inputs took 1,596
+HB4 delay cells and the hold repair 1,435 buffers. After repair, setup was
++13.3 ps and hold +4.8 ps (run N: -0.6 and +4.8 ps). The tree step took
+21 minutes.
+
+Per corner at the tree (``make -f flow/mothwort_eq.mk report-stage
+TOP_REPORT_SOURCE=4_cts CORNERS=<corner>``, placement parasitics):
+
+::
+
+  SS mean register arrival 677.6: top registers 644.6 to 705.5 (mean 672.7), tile registers at mean insertion 675.3 to 682.9
+  SS rx_ port registers 674.4 to 696.9, 770 registers, worst +19.3 ps from the mean
+  TT mean register arrival 515.7: top registers 491.4 to 536.4 (mean 512.2), tile registers at mean insertion 513.2 to 520.7
+  TT rx_ port registers 512.9 to 530.4, 770 registers, worst +14.7 ps from the mean
+  FF mean register arrival 422.9: top registers 403.1 to 440.1 (mean 419.5), tile registers at mean insertion 420.1 to 427.8
+  FF rx_ port registers 420.0 to 435.2, 770 registers, worst +12.3 ps from the mean
+  tile clock pins late 471.2 to 479.2, early 419.1 to 426.3, 16 pins (SS)
+
+The sample registers lie within 19.3, 14.7 and 12.3 ps of the mean at SS, TT
+and FF (run N: 24.8, 18.8 and 16.0 ps), and the tile pins within 8.0 ps.
+
+Global routing
+--------------
+
+The first global routing ended on an error. The stock repair mended 784 slew
+misses with 1,102 buffers, most of them on the broadcast into the far tiles
+now that their pins carry a limit. Its setup repair then removed 44 buffers
+and sized others, and left -72.2 ps of setup and coefficient pins of
+``u_tile_14`` and ``u_tile_15`` at up to 1.11 ns of slew. In the second
+repair, the setup step removed more buffers inside the incremental global
+routing and stopped the step on GRT-0228 (``Horizontal edge usage exceeds
+the maximum allowed. (43, 236) usage=65535``, an edge count taken below
+zero). Both repairs now run without buffer removal (commit 6c900ed).
+
+The second global routing ran from the same tree:
+
+::
+
+  Total          9127640       2014752           22.07%             0 /  0 /  0
+  [INFO RSZ-0034] Found 784 slew violations.
+  [INFO RSZ-0038] Inserted 1102 buffers in 782 nets.
+      final |       0 |    2511 |      254 |     28 |   270 |    +0.0% |   -5.860 |    -1180.9 |      -41.7 |    105 | u_lms.accum\[355\]$_SDFFCE_PP0P_/D
+  [INFO RSZ-0032] Inserted 366 hold buffers.
+  After the second repair
+  worst slack max -2.0
+  worst slack min 5.0
+  tns max -2.0
+
+No overflow on any layer (M3 the fullest at 35.7%). The stock setup repair
+took 28.8 minutes without buffer removal (12.9 with it) and ended at -5.9 ps
+instead of -72.2 ps, with 1,896 of its 2,511 resizings swaps to a faster
+threshold voltage. The second repair found five pins over the slew limit,
+the worst ``u_tile_9/win_data[41]`` at 521 ps, and mended them with 28
+buffers; one endpoint stayed at -2.0 ps (``u_tile_14/scan_in``, a scan link
+between tiles), and no driver was left over the limit for the SLVT swap.
+The step took 54.3 minutes in all.
