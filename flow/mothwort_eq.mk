@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish report early clean-top
+.PHONY: synth floorplan place cts grt route finish report early clean-top eco
 
 synth floorplan place cts grt route finish:
 	$(TOP_MAKE) $@
@@ -34,3 +34,11 @@ TOP_REPORT_SOURCE ?= 4_cts
 report-stage:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_report.tcl \
 	  TOP_REPORT_SOURCE=$(TOP_REPORT_SOURCE) RUN_LOG_NAME_STEM=report_$(TOP_REPORT_SOURCE)
+
+# Swap the cells of paths under the setup margin at SS to SLVT on the filled
+# database, then make the final report and the GDS again
+TOP_ECO_SETUP_MARGIN ?= 10
+eco:
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_setup.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_setup TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	$(TOP_MAKE) do-6_report do-gds
