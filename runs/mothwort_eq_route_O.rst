@@ -108,3 +108,64 @@ the worst ``u_tile_9/win_data[41]`` at 521 ps, and mended them with 28
 buffers; one endpoint stayed at -2.0 ps (``u_tile_14/scan_in``, a scan link
 between tiles), and no driver was left over the limit for the SLVT swap.
 The step took 54.3 minutes in all.
+
+Detailed routing
+----------------
+
+The router reached zero violations by itself in eight iterations, in 51.6
+minutes on 12 threads with a peak of 30.8 GB (run N: seven iterations, 52.7
+minutes on 11 threads, 28.2 GB).
+
+::
+
+  [INFO DRT-0199]   Number of violations = 21222.
+  [INFO DRT-0199]   Number of violations = 2810.
+  [INFO DRT-0199]   Number of violations = 1778.
+  [INFO DRT-0199]   Number of violations = 63.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 1144236 um.
+  [INFO DRT-0267] cpu time = 09:20:04, elapsed time = 00:51:38, memory = 25690.76 (MB), peak = 30775.46 (MB)
+
+Setup ECO
+---------
+
+The final report read -25.9 ps of setup at SS on 16 endpoints, all on the
+coefficient broadcast to ``u_tile_15``. Its worst path passes six repeaters
+after the register (BUFx5, BUFx6f, three BUFx5 and a BUFx2, all LVT), each
+driving 14 to 59 fF with 106 to 162 ps of slew, where the global router's
+estimate had left the same chain just inside the cycle. The ECO stage
+(``make -f flow/mothwort_eq.mk eco``, ``flow/scripts/top_eco_setup.tcl``)
+reads the filled database with the final report's SPEF at SS and FF, swaps
+every cell on a path under 10 ps to its SLVT twin (registers and clock cells
+excepted), writes the filled database again and makes the final report and
+the GDS once more. The twins have the same footprint and pins, so no wire
+moves.
+
+::
+
+  Before the ECO
+  worst slack max -25.9
+  worst slack min -2.9
+  tns max -53.6
+  Setup ECO round 1: 16 endpoints under 10 ps, 118 cells swapped to SLVT
+  Setup ECO round 2: 0 endpoints under 10 ps, 0 cells swapped to SLVT
+  After the ECO: 118 cells swapped
+  worst slack max 11.3
+  worst slack min -2.9
+  tns max 0.0
+
+The ECO took one minute, the final report five and the GDS one.
+
+The hold figure, -2.9 ps at FF, was there before the ECO and is not on any
+swapped path. It lies on the output ports of ``u_tile_0``: 13 ``soft_data``
+ports miss by 0.2 to 2.9 ps (46 endpoints under 3 ps), each a path from the
+tile's soft output register through the top's output buffer to the port,
+checked against the minimum output delay of 0 from the mean clock arrival.
+The repair after global routing had left them at +5.0 ps, and extraction
+took up to 7.9 ps from them. Slowing them needs a delay cell before each
+output buffer, so routing, which was not done in this run; a threshold-voltage
+swap cannot slow them, since the buffers are LVT already and the flow loads no
+RVT library.
