@@ -135,8 +135,9 @@ Setup ECO
 The final report read -25.9 ps of setup at SS on 16 endpoints, all on the
 coefficient broadcast to ``u_tile_15``. Its worst path passes six repeaters
 after the register (BUFx5, BUFx6f, three BUFx5 and a BUFx2, all LVT), each
-driving 14 to 59 fF with 106 to 162 ps of slew, where the global router's
-estimate had left the same chain just inside the cycle. The ECO stage
+driving 14 to 59 fF with 106 to 162 ps of slew. On the global router's
+estimates the same endpoints had met the cycle (the worst setup there was
+-2.0 ps, on one scan link). The ECO stage
 (``make -f flow/mothwort_eq.mk eco``, ``flow/scripts/top_eco_setup.tcl``)
 reads the filled database with the final report's SPEF at SS and FF, swaps
 every cell on a path under 10 ps to its SLVT twin (registers and clock cells
@@ -164,8 +165,8 @@ swapped path. It lies on the output ports of ``u_tile_0``: 13 ``soft_data``
 ports miss by 0.2 to 2.9 ps (46 endpoints under 3 ps), each a path from the
 tile's soft output register through the top's output buffer to the port,
 checked against the minimum output delay of 0 from the mean clock arrival.
-The repair after global routing had left them at +5.0 ps, and extraction
-took up to 7.9 ps from them. Slowing them needs a delay cell before each
+The repair after global routing had left every hold path at +5.0 ps or more
+on its estimates, so extraction took at least 7.9 ps from the worst of them. Slowing them needs a delay cell before each
 output buffer, so routing, which was not done in this run; a threshold-voltage
 swap cannot slow them, since the buffers are LVT already and the flow loads no
 RVT library.
