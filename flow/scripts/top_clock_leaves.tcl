@@ -74,6 +74,7 @@ foreach register [all_registers -edge_triggered -cells] {
       }
     }
     if {$steps > 0} {
+      puts "Clock leaves: [$inst getName] moved down $steps stages to [[$iterm getNet] getName]"
       incr moved
       incr stages $steps
     }
