@@ -191,6 +191,26 @@ leave out taps unless stated.
      - 0 (router, 7 iterations)
      - 602.64 x 301.32 um L, 56,981 top cells, 55.4% with tiles
      - mothwort_eq_trunk.rst, mothwort_eq_trunk_N.txt, mothwort_eq_route_N.rst
+   * - Tile from a clean checkout (``make views``, ``make signoff-tile``)
+     - edb017e
+     - routed, sign-off run
+     - +40.6
+     - 0
+     - +9.8 (TT)
+     - 0
+     - 0 (router), deck clean
+     - equal to tile run E byte for byte
+     - eq_tile_clean.txt
+   * - Top, run O
+     - e4b7636
+     - routed, setup ECO
+     - +11.3 (final report, after the ECO)
+     - 0 (final report)
+     - -2.9 (final report, FF, 13 ``soft_data`` ports)
+     - 0
+     - 0 (router, 8 iterations)
+     - 602.64 x 301.32 um L
+     - mothwort_eq_route_O.rst
 
 The top's clock trunk and runs M and N through the tree and global routing
 are in mothwort_eq_trunk.rst (with mothwort_eq_trunk_M.txt and

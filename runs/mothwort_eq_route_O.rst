@@ -46,9 +46,8 @@ limit is taken to make the difference, which was not counted net by net.
 Clock tree
 ----------
 
-The clock leaf step moved one register, again ``u_lms.sum_exact[0]``, one
-stage down. Its clock slew estimate after the tree is below that of the tile
-clock pins. The trunk took two matching stages in front of the tiles and left
+The clock leaf step moved one register one stage down; the step did not
+log its name (it does now). The trunk took two matching stages in front of the tiles and left
 0.8 ps at SS and 6.8 ps at FF between the mean arrivals of the top's
 registers and the tiles' (the script's gap, the larger of the two, was
 12.4 ps in run N and 6.6 ps here before legalization). Before
