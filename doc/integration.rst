@@ -8,10 +8,11 @@ and time it from its Liberty models or flat from its netlists. The behaviour
 at the ports is given in the interface specification, and the plan of the
 block in the specification.
 
-Every figure below names the run that made it. Run L is the last routed top
-and run D the routed tile inside it. Run L is not signed off, and its misses
-are listed under Open items. The views are built again from the next routed
-run, and the tables marked for it are then filled in.
+Every figure below names the run that made it. Run O is the last routed top
+and run E the routed tile inside it (rebuilt byte for byte from a clean
+checkout, SIGNOFF PASS). Run O is not signed off, and its misses are listed
+under Open items. Sections that still quote runs L, N or D say so; their
+views were read back on those runs.
 
 Outline and notch
 -----------------
@@ -273,13 +274,15 @@ beyond what the chip's budget keeps outside the block.
      - Run
    * - Top grid, from the M9 points
      - 2.0%
-     - ``VSS`` 2.47% (17.3 mV), ``VDD`` 2.23% (15.6 mV), worst at clock
-       buffers in the sample register strip at the west edge (9.3, 108.0 um)
-     - run N, over its share
+     - ``VSS`` 1.95% (13.6 mV), ``VDD`` 1.53% (10.7 mV), worst over the
+       top's own logic in the west slots (4.8, 62.6 um and 20.5, 75.3 um);
+       run N, with the top's M5 straps at twice the pitch, read 2.47% and
+       2.23%
+     - run O
    * - Tile, from the M5 points under the top's M6 straps
      - 1.0%
-     - 0.44% (3.07 mV)
-     - run D
+     - 0.43% (3.03 mV)
+     - run E
 
 Clocks
 ------
@@ -336,11 +339,14 @@ check, which read them at SS and FF only.
      - 33.3 ps at SS, 17.7 ps at FF
 
 Inside the block the top's tree drives each tile's clock pin, and each tile
-has its own tree of about 155 to 201 ps at SS (run D). The top's trunk gives
-every tile clock pin the same nine BUFx12 stages (the specification, Clock
-trees). In run N's flat timing every port register, the tiles' soft output
-registers included, is clocked within 44.5 ps of the mean at SS, where run L
-read up to 117.3 ps.
+has its own tree of about 170 to 216 ps at SS behind one entry buffer (run
+E). The top's trunk gives every tile clock pin the same nine BUFx12 stages
+(the specification, Clock trees). In run O the routed trunk reaches the six
+tiles of the upper-left quarter about 60 ps before the other ten (409 to
+420 ps at SS against 465 to 495 ps), so flat timing finds the soft output
+registers of ``u_tile_0`` 55.9 ps before the mean at SS (run N read 44.5 ps
+at worst, run L 117.3 ps). The sign-off's own port skew check, which sees
+the top's registers only, passes.
 
 Port timing
 -----------
@@ -642,43 +648,39 @@ in ``runs/`` gives the method and what it leaves out.
 Open items
 ----------
 
-Run N fails sign-off on the items below, which stand in the sign-off's list of
+Run O fails sign-off on the items below, which stand in the sign-off's list of
 open items. Each one affects what you receive.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run N)
+     - Figure (run O)
      - What it means for you
-   * - Slew and capacitance
-     - 234 pins over 320 ps at SS (worst 457 ps), 30 at TT and 35 at FF, on
-       the window and broadcast nets to the tiles of the upper arm; one pin
-       at 93.2 fF against 92.16 fF
-     - transitions there are slower than the library characterizes; sign-off
-       timing still meets at every corner
-   * - Static drop
-     - ``VSS`` 2.47%, ``VDD`` 2.23% against 2.0%, at clock buffers in the
-       sample register strip
-     - see Supply
+   * - Output hold
+     - hold at FF on 13 ``soft_data`` outputs of ``u_tile_0``, worst
+       -2.9 ps against the minimum output delay of 0
+     - those outputs can change up to 2.9 ps before the mean clock arrival
+       at FF; allow it in the decoder's input hold
+   * - Scan output buffers
+     - the 9 ``scan_out`` pins are driven straight by their gating AND2
+       cells
+     - the AND2 drives your wire directly; keep the load on ``scan_out``
+       small (10 fF in the block's constraints)
    * - Clock slew
-     - one clock pin at 65.7 ps at TT against 60 ps
-     - none beyond that register's timing, which meets
-   * - Equivalence of 224 registers
-     - run N was synthesized before the fix that keeps each array flop's RTL
-       name, so the check pairs those flops with the wrong RTL bits;
-       gate-level simulation passes
-     - none; the netlist is the synthesized one
+     - 106.2 ps at TT at ``u_lms.beat_position[7][1]``, 92 um from its leaf
+       buffer, and a second pin of that net just over 60 ps
+     - none beyond those registers' timing, which meets
    * - Flat timing
-     - setup -87.0 ps at SS on 32 broadcast endpoints in ``u_tile_14`` and
-       ``u_tile_15``; hold -9.9 ps at FF on 7 scan endpoints in ``u_tile_8``;
-       hold inside the tiles -2.4 ps at FF flat against +4.2 ps alone
-     - flat timing is worse than the sign-off's timing on the tile views
+     - setup -57.9 ps at SS on the broadcast to ``u_tile_15``; hold -6.8 ps
+       at SS and -23.8 ps at FF (160 endpoints, worst the scan link into
+       ``u_tile_8``); hold inside the tiles +10.3 ps at FF flat against
+       +10.6 ps alone
+     - flat timing is worse than the sign-off's timing on the tile views,
+       because the upper-left quarter's tiles are clocked early (see Clocks)
+       and the views' input constraints do not change with the slew at the
+       tile pins
    * - Timing models
-     - the late clock to output of ``soft_data`` is up to 10.4 ps earlier in
-       the model than in flat timing
+     - the late clock to output of ``soft_data`` is up to 12.5 ps earlier in
+       the model than in flat timing (run O's read-back)
      - add that much to the model's ``soft_data`` arcs
-   * - Tile hold margin
-     - +4.2 ps at FF on one scan shift path (run D), under the 6 ps kept
-       for flat timing
-     -

@@ -215,17 +215,21 @@ leave out taps unless stated.
 The top's clock trunk and runs M and N through the tree and global routing
 are in mothwort_eq_trunk.rst (with mothwort_eq_trunk_M.txt and
 mothwort_eq_trunk_N.txt), run N's routing and sign-off in
-mothwort_eq_route_N.rst and mothwort_eq_signoff_N.txt, and the read-back of
-the hand-off views in handoff_check.txt.
+mothwort_eq_route_N.rst and mothwort_eq_signoff_N.txt, run O from synthesis
+to its ECO and sign-off in mothwort_eq_route_O.rst and
+mothwort_eq_signoff_O.txt, the tile rebuilt from a clean checkout in
+eq_tile_clean.txt, and the read-back of the hand-off views in
+handoff_check.txt.
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
 (eq_tile_*.txt), the top's floorplan and placement (mothwort_eq_*.rst), and
 the CI checks seen failing on damaged inputs (ci_checks.txt).
 
-Pictures: the placed top (mothwort_eq_placed.png), the routed top of run N
+Pictures: the placed top (mothwort_eq_placed.png), the routed top of run O
 with its tiles drawn as boxes (mothwort_eq_routed.png, ``make pictures``),
-the routed top of run L (mothwort_eq_routed_L.png), the tile's
+the routed tops of runs N and L (mothwort_eq_routed_N.png,
+mothwort_eq_routed_L.png), the tile's
 cells (eq_tile_placed.png) and the routed tile (eq_tile_routed.png).
 
 Other records of the routed top: flat timing (flat_timing.rst,

@@ -169,3 +169,55 @@ on its estimates, so extraction took at least 7.9 ps from the worst of them. Slo
 output buffer, so routing, which was not done in this run; a threshold-voltage
 swap cannot slow them, since the buffers are LVT already and the flow loads no
 RVT library.
+
+Port and clock ECO (stopped)
+----------------------------
+
+Sign-off found three misses on the database above (next section): 9
+``scan_out`` ports driven straight by their gating AND2 cells, hold on 13
+``soft_data`` ports of ``u_tile_0``, and one register clock pin 92 um from
+its leaf buffer. ``flow/scripts/top_eco_ports.tcl`` (``make -f
+flow/mothwort_eq.mk eco-ports``) was written for all three on a copy of the
+filled database. It found 9 ports, 24 output buffers under 3 ps of hold and
+placed 33 new cells (largest move 1.6 um), and global routing took the 66
+changed nets. Detailed routing then worked through the whole die rather
+than the changed nets: after 4.7 minutes it had finished 10% of its first
+pass with 177 violations and 29.8 GB, so it was stopped, and the database
+was left as it was. The clock part of the script was added after that
+attempt and has not run.
+
+Tile clock pins after extraction
+--------------------------------
+
+On the routed database (sign-off's extracted parasitics, SS, from the
+``clk`` pin with no source latency) the tile clock pins fall in three groups
+by quarter, where the placement estimate at the tree had them within 8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Tiles
+     - Clock pin arrival at SS
+     - Slew at the pin
+   * - Upper-left
+     - ``u_tile_0`` to ``u_tile_5``
+     - 409.4 to 420.1 ps
+     - 26.0 to 37.3 ps
+   * - Lower-left
+     - ``u_tile_6`` to ``u_tile_9``
+     - 479.4 to 495.1 ps
+     - 28.5 to 59.6 ps
+   * - Lower-right
+     - ``u_tile_10`` to ``u_tile_15``
+     - 465.1 to 477.6 ps
+     - 27.0 to 38.1 ps
+
+The upper-left quarter's tiles are clocked about 60 ps before the others.
+Global routing's estimate had already spread the pins over 45 ps (494.2 to
+539.4 ps). Why the routed upper-left branch is faster than its plan (the
+layers and lengths the router gave its segments) was not traced. It
+explains the misses that follow: the soft output registers of ``u_tile_0``
+are the earliest port registers in flat timing (55.9 ps before the mean)
+and miss output hold, and the tiles clocked late (``u_tile_8`` at 495.1 ps)
+take the worst flat hold misses at FF.
