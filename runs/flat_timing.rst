@@ -336,6 +336,45 @@ same top, hold inside the tiles then reads +32.1 ps at SS and +9.9 ps at FF
 flat, against +32.5 and +10.6 ps for the tile alone, 0.7 ps lost at most
 (``flat_timing_E.txt``, ``eq_tile_clock_entry.rst``).
 
+Run O, the routed top
+---------------------
+
+On run O's final databases (the top after its setup ECO, tile run E), the
+whole run took 7.4 minutes on 4 threads (``flat_timing_O.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run N
+     - Run O
+   * - Setup at SS, ``clk``
+     - -87.0 ps (32 endpoints)
+     - -57.9 ps (13 endpoints, broadcast to ``u_tile_15``)
+   * - Hold at SS, ``clk``
+     - +1.7 ps
+     - -6.8 ps (scan link into ``u_tile_8``)
+   * - Hold at FF, ``clk``
+     - -9.9 ps (7 endpoints)
+     - -23.8 ps (160 endpoints, worst the scan link into ``u_tile_8``)
+   * - Hold inside the tiles, FF, flat against alone
+     - -2.4 ps against +4.2 ps
+     - +10.3 ps against +10.6 ps
+   * - Port skew at SS
+     - -44.5 ps
+     - -55.9 ps at ``u_tile_0``'s soft output registers
+   * - SLVT share
+     - 1.31%
+     - 1.29%
+
+The tile's clock entry buffer holds inside the tiles as it did on run L's
+top. The paths between the top and the tiles are worse than in run N: after
+routing, the tiles of the upper-left quarter are clocked about 60 ps before
+the others (``mothwort_eq_route_O.rst``), so ``u_tile_0``'s soft output
+registers are the earliest port registers and the scan links into the late
+tiles lose hold. The broadcast into ``u_tile_15`` still reads about 70 ps
+worse flat than on the views, where sign-off's setup passes by 11.3 ps.
+
 Not checked
 -----------
 
