@@ -221,3 +221,53 @@ explains the misses that follow: the soft output registers of ``u_tile_0``
 are the earliest port registers in flat timing (55.9 ps before the mean)
 and miss output hold, and the tiles clocked late (``u_tile_8`` at 495.1 ps)
 take the worst flat hold misses at FF.
+
+Sign-off
+--------
+
+``signoff run`` ran in full on the database after the setup ECO (files of
+commit f69209c, still with run N's pending rows), and again on the checks
+that failed once run O's rows were written (excerpts in
+``mothwort_eq_signoff_O.txt``). Routing, DRC (379 sampled windows), LVS,
+crossings, equivalence, gate-level simulation, grid, power, sdc, constrained,
+exceptions, mutants and coverage pass, as in run N, and so now do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run N
+     - Run O
+   * - ir
+     - VSS 2.47%, VDD 2.23%
+     - VSS 1.95% at ``clkbuf_3_1__f_clk_regs`` (4.8, 62.6 um), VDD 1.53%
+   * - electrical, slew and capacitance
+     - 234 pins over 320 ps at SS, one over capacitance
+     - none
+   * - rtl, registers
+     - 224 registers under other names
+     - every register proved (7 of 23,057 compare points rest on random
+       cycles)
+   * - slack, setup
+     - +7.1 ps
+     - +11.3 ps at SS
+
+Three checks stay open. ``slack`` misses output hold at FF on 13
+``soft_data`` ports of ``u_tile_0`` (-2.9 ps), ``electrical`` finds the 9
+``scan_out`` ports driven straight by their gating AND2 cells (this item
+failed in run N as well, under that run's slew row), and ``clocks`` reads
+106.2 ps of clock slew at TT at ``u_lms.beat_position[7][1]``. The design's
+own checks on run O: scan shift PASS (9 chains of the top and the tile's),
+four-state PASS on the netlists, SLVT share 1.29%, flat timing FAIL
+(``flat_timing.rst``), the hand-off read-back FAIL on the models' ``soft_data``
+clock to output (up to 12.5 ps early at FF; 2 failures, the rest pass) and
+the workload power run within its ratios but over its own limit on partly
+annotated drivers (4,881 against 4,476).
+
+Not checked
+-----------
+
+The top was not rebuilt with ``make`` from a clean checkout, and its detailed
+routing ran on 12 threads, not the 8 that ``make`` pins. The cause of the
+early upper-left tiles was not traced to the router's layers or lengths.
+Shift mode and the typical corner are not timed flat.
