@@ -623,25 +623,28 @@ on ``rx_data`` (Gaussian, 4 codes rms per component) with ``rx_valid`` low.
      - 4,146
      - 20 idle cycles, eight slots from cycle 20, each a packet with a new
        channel (8 packets), 30 idle cycles
-     - 209.46
+     - 211.45
      -
    * - ``partial``
      - 4,146
      - as full load, with packets in slots 0 and 4 only (2 packets, one
        slot in four), and four register reads from cycle 2,680, 90 cycles
        apart
-     - 58.66
-     - 28.00% (limit 40%)
+     - 59.36
+     - 28.07% (limit 40%)
    * - ``idle``
      - 2,000
      - no packet, noise with ``rx_valid`` low, stray valid beats at cycles
        300 to 302, 700 and 1,000, an ``rx_start`` without ``rx_valid`` at 900,
        and six register reads
-     - 8.85
-     - 4.22% (limit 15%)
+     - 9.12
+     - 4.31% (limit 15%)
 
-The figures are those of run N with run D's tiles (run L gave 213.59 mW,
-29.36% and 6.03%). The tiles draw 180.09 mW of the full load. Fill, tap cells and the grid draw nothing in these figures,
+The figures are those of run O with run E's tiles (run N gave 209.46 mW,
+28.00% and 4.22%). The tiles draw 180.60 mW of the full load. The script
+counts 4,881 drivers whose nets are only partly annotated with parasitics,
+over its own limit of 1% of the leaf cells, so it reports a failure
+alongside these figures (run L had 3,518). Fill, tap cells and the grid draw nothing in these figures,
 and the zero-delay simulation counts no glitches. The workload power record
 in ``runs/`` gives the method and what it leaves out.
 

@@ -144,6 +144,30 @@ minutes, 17 of them in building the Verilator model. Compiling the model at
 the same simulation speed and the same SAIF, and the whole run to 24.5
 minutes with the same figures.
 
+Run O
+-----
+
+On run O's final netlists (the top after its setup ECO, tile run E),
+``scripts/power_workloads.sh`` with 3 threads:
+
+::
+
+  run          cycles   total_mW   tiles_mW     top_mW   clock_mW  saif_pins
+  workload       4146    211.452    180.597     30.856     31.940     99.86%
+  partial        4146     59.355     47.471     11.884     11.500     99.86%
+  idle           2000      9.124      3.573      5.551      4.679     99.86%
+
+  idle     / workload    4.31%  (limit 15%)  PASS
+  partial  / workload   28.07%  (limit 40%)  PASS
+  FAIL: 4881 nets without parasitics, over 1% of the leaf cells
+
+The ratios stay within their limits. The run fails on its own count of
+drivers whose nets are only partly annotated: 4,881 against 1% of the
+447,653 leaf cells (run L: 3,518 of 442,117). No net is without parasitics.
+These drivers are taken to be the top's drivers of nets that end on tile
+pins, whose number grew with the repeaters that run O puts on the
+broadcast, but they were not listed net by net, so the failure stands.
+
 What was not checked
 --------------------
 
