@@ -163,7 +163,7 @@ On run O's final netlists (the top after its setup ECO, tile run E),
 
 The ratios stay within their limits. The run fails on its own count of
 drivers whose nets are only partly annotated: 4,881 against 1% of the
-447,653 leaf cells (run L: 3,518 of 442,117). No net is without parasitics.
+447,653 leaf cells (run L: 3,518 of 450,430). No net is without parasitics.
 These drivers are taken to be the top's drivers of nets that end on tile
 pins, whose number grew with the repeaters that run O puts on the
 broadcast, but they were not listed net by net, so the failure stands.
