@@ -798,7 +798,14 @@ hold on the router's wires. A second pass then reads the constraints again,
 mends slew, repairs the setup endpoints that still miss, mends slew again
 and repairs hold, because setup moves can size a broadcast repeater up until
 its net is far over the slew limit. Drivers still over the limit are swapped
-to their SLVT twins, which have the same footprint.
+to their SLVT twins, which have the same footprint. Neither repair at global routing
+removes buffers, since removal undid the slew repair on the broadcast.
+
+After routing, a last stage swaps the cells of every path that keeps less
+than 10 ps of setup at SS to their SLVT twins on the filled database, so
+that no wire moves; registers and clock cells keep their threshold voltage.
+In run O it swapped 118 cells on 16 broadcast endpoints and took setup from
+-25.9 to +11.3 ps.
 
 The tile keeps 13 ps of hold margin in its repair and 6 ps at sign-off,
 because the extracted layout moves the tile's worst scan shift paths by up to
