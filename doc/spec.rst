@@ -798,8 +798,10 @@ hold on the router's wires. A second pass then reads the constraints again,
 mends slew, repairs the setup endpoints that still miss, mends slew again
 and repairs hold, because setup moves can size a broadcast repeater up until
 its net is far over the slew limit. Drivers still over the limit are swapped
-to their SLVT twins, which have the same footprint. Neither repair at global routing
-removes buffers, since removal undid the slew repair on the broadcast.
+to their SLVT twins, which have the same footprint. Neither repair at global
+routing removes buffers: in run O's first global routing the setup repair
+removed 44 buffers after the slew repair and left far tile pins of the
+broadcast at up to 1.1 ns of slew.
 
 After routing, a last stage swaps the cells of every path that keeps less
 than 10 ps of setup at SS to their SLVT twins on the filled database, so
