@@ -20,8 +20,8 @@ of version 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst).
 
 ## Status
 
-The design is **not signed off**. The tile is: its part of `make signoff`,
-run on a fresh clone of commit 5078e18 with an empty build folder, rebuilt it
+The design is **not signed off**. The tile is signed off: its part of `make
+signoff`, run on a fresh clone of commit 5078e18 with an empty build folder, rebuilt it
 from synthesis byte for byte as tile run E and read SIGNOFF PASS
 (runs/eq_tile_clean.txt). The tile's RTL is that of commit edb017e and has
 not changed since.
@@ -32,8 +32,8 @@ commit f69209c on its filled database). It has run `signoff` in full with the
 files of commit f69209c and run N's open rows, and again on the checks that
 failed with run O's rows. The full run read SIGNOFF FAIL, with rtl and ir
 failed only on run N's stale rows and slack not yet listed; the second run
-leaves slack, clocks and electrical open on run O's rows. The figures below come from
-run O unless a row names another run.
+leaves slack, clocks and electrical open on run O's rows. The figures below
+come from run O unless a row names another run.
 
 Run O passes what run N missed on static IR drop (VSS 1.95% and VDD 1.53%
 against 2.0%, with the top's M5 straps at half the pitch), slew and
@@ -52,14 +52,16 @@ each in [signoff/pending](signoff/pending) with its figure and cause:
   a second pin of that net just over.
 - Own scripts: flat timing fails (setup -57.9 ps at SS on the broadcast to
   `u_tile_15`, hold -23.8 ps at FF on 160 endpoints, flat port skew -55.9 ps
-  at `u_tile_0`), and the read-back of the hand-off views finds the model's
-  `soft_data` clock to output up to 12.5 ps early.
+  at `u_tile_0`), the read-back of the hand-off views finds the model's
+  `soft_data` clock to output up to 12.5 ps early, and the workload power run
+  counts more partly annotated drivers than it allows (4,881 against 4,476;
+  its ratios pass).
 
 After routing, the six tiles of the upper-left quarter are clocked about
 60 ps before the other ten (409 to 420 ps at their pins at SS, against 465
-to 495 ps), where the tree's estimate had them within 8 ps. That one cause
-lies behind the output hold, the flat port skew and most of the flat hold
-misses, and is the next item of work (runs/mothwort_eq_route_O.rst). A
+to 495 ps), where the tree's estimate had them within 8 ps. That is taken to
+be the cause of the output hold miss, the flat port skew and the flat hold
+misses on the scan links between tiles, and is the next item of work (runs/mothwort_eq_route_O.rst). A
 scripted ECO for the port and clock misses routed its changed nets globally
 but was stopped in detailed routing, which worked through the whole die.
 
