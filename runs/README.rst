@@ -204,13 +204,13 @@ leave out taps unless stated.
    * - Top, run O
      - e4b7636
      - routed, setup ECO
-     - +11.3 (final report, after the ECO)
-     - 0 (final report)
-     - -2.9 (final report, FF, 13 ``soft_data`` ports)
+     - +11.3 (sign-off, after the ECO), -57.9 (flat)
+     - 0 (sign-off)
+     - -2.9 (sign-off, FF, 13 ``soft_data`` ports), -23.8 (flat, FF)
      - 0
      - 0 (router, 8 iterations)
-     - 602.64 x 301.32 um L
-     - mothwort_eq_route_O.rst
+     - 602.64 x 301.32 um L, 59,877 top cells
+     - mothwort_eq_route_O.rst, mothwort_eq_signoff_O.txt, flat_timing_O.txt
 
 The top's clock trunk and runs M and N through the tree and global routing
 are in mothwort_eq_trunk.rst (with mothwort_eq_trunk_M.txt and
