@@ -254,8 +254,9 @@ exceptions, mutants and coverage pass, as in run N, and so now do:
 
 Three checks stay open. ``slack`` misses output hold at FF on 13
 ``soft_data`` ports of ``u_tile_0`` (-2.9 ps), ``electrical`` finds the 9
-``scan_out`` ports driven straight by their gating AND2 cells (this item
-failed in run N as well, under that run's slew row), and ``clocks`` reads
+``scan_out`` ports driven straight by their gating AND2 cells (run N's
+netlist drove them from the same cells, while its electrical check stood
+open under the slew row), and ``clocks`` reads
 106.2 ps of clock slew at TT at ``u_lms.beat_position[7][1]``. The design's
 own checks on run O: scan shift PASS (9 chains of the top and the tile's),
 four-state PASS on the netlists, SLVT share 1.29%, flat timing FAIL
