@@ -215,9 +215,16 @@ by quarter, where the placement estimate at the tree had them within 8 ps:
 
 The upper-left quarter's tiles are clocked about 60 ps before the others.
 Global routing's estimate had already spread the pins over 45 ps (494.2 to
-539.4 ps). Why the routed upper-left branch is faster than its plan (the
-layers and lengths the router gave its segments) was not traced. It
-explains the misses that follow: the soft output registers of ``u_tile_0``
+539.4 ps). In sign-off's SPEF at SS the five branch segments of the
+upper-left quarter carry 6.1 to 8.5 fF each, against 10.2 to 12.2 fF in the
+lower-left and 10.6 to 11.7 fF in the lower-right quarter, while the sums of
+their resistances are alike (1,355 to 1,877 ohm against 1,416 to 2,076 ohm),
+so the segments are about as long. The difference is taken to be coupling to
+the bus wires that fill the lower arm's channels, which the tree's estimate
+leaves out; the layers of each segment were not read. The next tree should
+route the trunk with double spacing (a non-default rule), so that its
+segments see little and similar coupling. The early upper-left tiles explain
+the misses that follow: the soft output registers of ``u_tile_0``
 are the earliest port registers in flat timing (55.9 ps before the mean)
 and miss output hold, and the tiles clocked late (``u_tile_8`` at 495.1 ps)
 take the worst flat hold misses at FF.
@@ -269,6 +276,7 @@ Not checked
 -----------
 
 The top was not rebuilt with ``make`` from a clean checkout, and its detailed
-routing ran on 12 threads, not the 8 that ``make`` pins. The cause of the
-early upper-left tiles was not traced to the router's layers or lengths.
+routing ran on 12 threads, not the 8 that ``make`` pins. The coupling taken
+to make the upper-left tiles early was not separated from ground capacitance
+in the SPEF, nor were the layers of the trunk's segments read.
 Shift mode and the typical corner are not timed flat.
