@@ -61,7 +61,10 @@ After routing, the six tiles of the upper-left quarter are clocked about
 60 ps before the other ten (409 to 420 ps at their pins at SS, against 465
 to 495 ps), where the tree's estimate had them within 8 ps. That is taken to
 be the cause of the output hold miss, the flat port skew and the flat hold
-misses on the scan links between tiles, and is the next item of work (runs/mothwort_eq_route_O.rst). A
+misses on the scan links between tiles. The upper-left trunk segments carry
+about a third less capacitance than the others at like resistance, which is
+read as less coupling in the quieter upper arm; routing the trunk with double
+spacing is the next item of work (runs/mothwort_eq_route_O.rst). A
 scripted ECO for the port and clock misses routed its changed nets globally
 but was stopped in detailed routing, which worked through the whole die.
 
