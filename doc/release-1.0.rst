@@ -24,9 +24,9 @@ Sign-off
        byte
    * - ``mothwort_eq``
      - top run O
-     - not signed off: slack, clocks and electrical open
+     - SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open
      - the committed flow run stage by stage (commit 6c900ed), then the setup
-       ECO of commit f69209c; ``signoff run`` in full
+       ECO of commit f69209c; ``signoff run`` in full with ``--record``
 
 ``make signoff`` has not run from end to end. Its tile part has; the top was
 built with the same stage commands, with 12 threads for detailed routing

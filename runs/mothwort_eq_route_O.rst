@@ -233,9 +233,11 @@ Sign-off
 --------
 
 ``signoff run`` ran in full on the database after the setup ECO (files of
-commit f69209c, still with run N's pending rows), and again on the checks
-that failed once run O's rows were written (excerpts in
-``mothwort_eq_signoff_O.txt``). Routing, DRC (379 sampled windows), LVS,
+commit f69209c, still with run N's pending rows), again on the checks that
+failed once run O's rows were written, and in full once more with those rows
+and ``--record``, which read SIGNOFF OPEN (26 checks pass; slack, clocks and
+electrical open; excerpts in ``mothwort_eq_signoff_O.txt``, figures in
+``signoff.csv``). Routing, DRC (379 sampled windows), LVS,
 crossings, equivalence, gate-level simulation, grid, power, sdc, constrained,
 exceptions, mutants and coverage pass, as in run N, and so now do:
 

@@ -29,10 +29,9 @@ not changed since.
 The top is routed to GDS with no router violation (run O, RTL of commit
 e4b7636, flow of commit 6c900ed built stage by stage, then the setup ECO of
 commit f69209c on its filled database). It has run `signoff` in full with the
-files of commit f69209c and run N's open rows, and again on the checks that
-failed with run O's rows. The full run read SIGNOFF FAIL, with rtl and ir
-failed only on run N's stale rows and slack not yet listed; the second run
-leaves slack, clocks and electrical open on run O's rows. The figures below
+files of commit f69209c and run N's open rows, and then in full again with
+run O's rows and `--record`: **SIGNOFF OPEN**, 26 checks passed and slack,
+clocks and electrical open (runs/mothwort_eq_signoff_O.txt). The figures below
 come from run O unless a row names another run.
 
 Run O passes what run N missed on static IR drop (VSS 1.95% and VDD 1.53%
@@ -98,7 +97,7 @@ bounding box of 602.64 by 301.32 um less its upper-right quarter, an L of
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps, tile | slack at least 0 | +40.6 ps | tile sign-off, clean checkout |
 | Hold, tile, SS, TT and FF | at least 0, plan 6 ps | +9.8 ps (TT), +10.1 ps (SS), +10.6 ps (FF) | tile sign-off, clean checkout |
 | Static IR drop, tile | at most 1.0% | 0.43% (VDD), 0.40% (VSS) | tile sign-off, clean checkout |
-| Top sign-off | SIGNOFF PASS | not signed off: slack, clocks and electrical open (listed above) | top run O, full sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, slack, clocks and electrical open (listed above) | top run O, full sign-off |
 | Setup, top, SS, TT and FF, both modes | slack at least 0 | +11.3 ps at SS | top run O sign-off |
 | Hold, top, SS, TT and FF, both modes | slack at least 0 | -2.9 ps at FF on 13 `soft_data` ports; every other check met | top run O sign-off |
 | Port skew, top | at most 50 ps | met (sign-off `clocks`); flat -55.9 ps at SS | top run O sign-off, `make figures` |
