@@ -109,11 +109,11 @@ tile-final:
 views: tile-final
 	$(MAKE) -f flow/eq_tile.mk views TILE_VIEW_SOURCE=6_final NUM_CORES=$(TILE_CORES)
 
-# Top to GDS on the routed tile's views, then the setup ECO on its filled
-# database
+# Top to GDS on the routed tile's views, then the closing ECO stages on its
+# filled database (setup, port and clock with routing, setup again)
 top-final: views
 	$(MAKE) -f flow/mothwort_eq.mk finish NUM_CORES=$(TOP_CORES)
-	$(MAKE) -f flow/mothwort_eq.mk eco NUM_CORES=$(TOP_CORES)
+	$(MAKE) -f flow/mothwort_eq.mk eco-all NUM_CORES=$(TOP_CORES)
 
 # Sign-off of each level
 # The top's sign-off reads the tile's own power from the tile's run.

@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports
+.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-all
 
 synth floorplan place cts grt route finish:
 	$(TOP_MAKE) $@
@@ -38,18 +38,33 @@ report-stage:
 # Swap the cells of paths under the setup margin at SS to SLVT on the filled
 # database, then make the final report and the GDS again
 TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_TILE_MARGIN ?= 70
 eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_setup.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_setup TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	  RUN_LOG_NAME_STEM=6_0_eco_setup TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN)
 	$(TOP_MAKE) do-6_report do-gds
 
 # Buffer the output ports that logic drives and delay the output buffers of
 # ports under the hold margin at FF, routing only the changed nets, then make
 # the final report and the GDS again
 TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_TILE_HOLD_MARGIN ?= 40
 TOP_ECO_CLOCK_REACH ?= 50
 eco-ports:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_ports.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_ports TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_ECO_TILE_HOLD_MARGIN=$(TOP_ECO_TILE_HOLD_MARGIN) TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN) \
 	  TOP_ECO_CLOCK_REACH=$(TOP_ECO_CLOCK_REACH)
 	$(TOP_MAKE) do-6_report do-gds
+
+# The closing stages on the filled database, once: the setup ECO, the port and
+# clock ECO with its routing, and the setup ECO again on the new extraction.
+# The stamp keeps a later make from running them on their own result.
+eco-all: $(TOP_RESULTS)/6_eco.done
+
+$(TOP_RESULTS)/6_eco.done:
+	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco
+	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-ports
+	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco
+	touch $@

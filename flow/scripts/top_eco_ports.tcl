@@ -1,14 +1,15 @@
 # Top port and clock ECO on the filled database
 #
-# Buffer every output port that logic drives directly, put a buffer in front
-# of the output buffer of every output port that misses hold at FF by the
-# margin, and split every clock wire to a register that runs farther than
-# TOP_ECO_CLOCK_REACH from its buffer. Run O left the gated scan outputs unbuffered (buffer_ports
+# Balance the clock trunk (top_eco_clock.tcl), buffer every output port that
+# logic drives directly, delay every data pin and output port that keeps less
+# than TOP_ECO_HOLD_MARGIN of hold, and split every clock wire to a register
+# that runs farther than TOP_ECO_CLOCK_REACH from its buffer; then route the
+# changed nets. Run O left the gated scan outputs unbuffered (buffer_ports
 # passes by ports whose driver is held constant by case analysis in the
-# functional mode), and extraction took up to 7.9 ps from the soft outputs of
-# u_tile_0, whose hold the repair after global routing had left at +5 ps.
-# The tree builder left u_lms.beat_position[7][1] 92 um from its leaf buffer
-# (106 ps of clock slew at TT). Only the changed nets are routed again.
+# functional mode), its upper-left tiles clocked about 60 ps early at SS, so
+# that the soft outputs of u_tile_0 missed hold by up to 2.9 ps at FF, and
+# u_lms.beat_position[7][1] 92 um from its leaf buffer (106 ps of clock slew
+# at TT).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -19,12 +20,35 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/top_eco_clock.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell BUFx2_ASAP7_75t_L
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 puts "Before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Choose the delay stages of the trunk balance before routing is opened, since
+# the trial stages are taken out again
+clock_eco_setup
+clock_eco_report "before the ECO"
+set stages [clock_eco_stages]
+
+global_route -start_incremental
+remove_fillers
+set existing {}
+foreach instance [$block getInsts] {
+  dict set existing [$instance getName] 1
+}
+clock_eco_insert $stages
+clock_eco_swap
+clock_eco_report "after the ECO"
+
+# Read the constraints again, so that the port budgets count from the
+# register nearest the new mean, as sign-off reads them
+read_sdc $::env(TOP_SDC_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -58,25 +82,14 @@ foreach port [get_ports -filter "direction == output"] {
   }
 }
 
-# Find the output buffers of ports under the hold margin
-set late {}
-set ends [find_timing_paths -path_delay min -to [get_ports -filter "direction == output"] \
-  -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
-foreach path_end $ends {
-  set port [get_property $path_end endpoint]
-  set driver [net_driver [port_net $port]]
-  set cell [get_cells -of_objects $driver]
-  if {[get_property [get_lib_cells -of_objects $cell] is_buffer] && [lsearch -exact $late $cell] < 0} {
-    lappend late $cell
-  }
-}
-puts "Ports driven by logic: [llength $unbuffered]; output buffers under $hold_margin ps of hold: [llength $late]"
-
 # Find the register clock pins far from the buffer that drives them
 set reach $::env(TOP_ECO_CLOCK_REACH)
 set far {}
 foreach register [all_registers -edge_triggered -cells] {
   set instance [sta::sta_to_db_inst $register]
+  if {[[$instance getMaster] isBlock]} {
+    continue
+  }
   foreach pin [get_pins -of_objects $register -filter "is_clock"] {
     set net [[$instance findITerm [get_property $pin lib_pin_name]] getNet]
     foreach iterm [$net getITerms] {
@@ -93,12 +106,86 @@ foreach register [all_registers -edge_triggered -cells] {
 }
 puts "Register clock pins over $reach um from their clock buffer: [llength $far]"
 
-global_route -start_incremental
-remove_fillers
-set existing {}
-foreach instance [$block getInsts] {
-  dict set existing [$instance getName] 1
+# Split each long clock wire at its middle with a clock buffer
+set split 0
+foreach item $far {
+  lassign $item pin x y
+  puts "Clock buffer for [get_full_name $pin] at ($x, $y)"
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pin -location [list $x $y] \
+    -buffer_name clock_reach_$split -net_name clock_reach_net_$split
+  incr split
 }
+
+# The new wires carry no parasitics until the final report's extraction:
+# the searches below see their pins' load only
+# Find the pins under the hold margin: the output buffers of ports, the data
+# pins of registers whose setup slack leaves room for a buffer, and the input
+# pins of tiles under TOP_ECO_TILE_HOLD_MARGIN. The tile's timing view gives
+# each input one scalar hold time, which flat timing of run O found 32 ps
+# short on the scan link into u_tile_8 (-23.8 ps flat at FF against +23.0 ps
+# through the view after the trunk balance); a tile pin is delayed only where
+# its setup slack keeps the tile pins' setup margin of the setup ECO.
+set tile_hold_margin $::env(TOP_ECO_TILE_HOLD_MARGIN)
+set tile_setup_floor [expr {$::env(TOP_ECO_TILE_MARGIN) + 30.0}]
+set late {}
+set pins {}
+set tile_pins {}
+# Read every path end before any other query, which can update the timing
+# and leave the path ends behind
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+  -slack_max $hold_margin] {
+  lappend ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+foreach item $ends {
+  lassign $item name slack
+  set end [get_pins -quiet $name]
+  if {$end eq ""} {
+    set end [get_ports $name]
+  }
+  if {[llength [get_ports -quiet $name]] > 0} {
+    if {$slack >= $hold_margin} {
+      continue
+    }
+    set driver [net_driver [port_net $end]]
+    set cell [get_cells -of_objects $driver]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer] && [lsearch -exact $late $cell] < 0} {
+      lappend late $cell
+    }
+    continue
+  }
+  set setup [get_property $end slack_max]
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isBlock]} {
+    continue
+  }
+  if {$slack >= $hold_margin} {
+    continue
+  }
+  if {$setup ne "INF" && $setup < 30.0} {
+    puts "Hold ECO: [get_full_name $end] kept, setup slack $setup ps"
+    continue
+  }
+  lappend pins $end
+}
+
+# Every tile input pin, against its own margin
+foreach tile [get_cells -filter "ref_name == eq_tile" *] {
+  foreach end [get_pins -of_objects $tile -filter "direction == input"] {
+    set slack [get_property $end slack_min]
+    if {$slack eq "INF" || $slack >= $tile_hold_margin || [get_property $end is_clock]} {
+      continue
+    }
+    set setup [get_property $end slack_max]
+    if {$setup ne "INF" && $setup < $tile_setup_floor} {
+      puts [format "Hold ECO: %s kept at %.1f ps, setup slack %.1f ps" [get_full_name $end] $slack $setup]
+      continue
+    }
+    set count [expr {min(4, int(ceil(($tile_hold_margin - $slack) / 12.0)))}]
+    puts [format "Hold ECO: %s at %.1f ps takes %d buffers" [get_full_name $end] $slack $count]
+    lappend tile_pins [list $end $count]
+  }
+}
+puts "Ports driven by logic: [llength $unbuffered]; under $hold_margin ps of hold: [llength $late] output buffers, [llength $pins] register pins; tile pins under $tile_hold_margin ps: [llength $tile_pins]"
 
 # Buffer each port beside its pin
 set count 0
@@ -123,14 +210,26 @@ foreach cell $late {
   incr delayed
 }
 
-# Split each long clock wire at its middle with a clock buffer
-set split 0
-foreach item $far {
-  lassign $item pin x y
-  puts "Clock buffer for [get_full_name $pin] at ($x, $y)"
-  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pin -location [list $x $y] \
-    -buffer_name clock_reach_$split -net_name clock_reach_net_$split
-  incr split
+# Delay each register pin under the margin by one buffer beside it
+foreach pin $pins {
+  set location [instance_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+    -buffer_name pin_hold_$delayed -net_name pin_hold_net_$delayed
+  incr delayed
+}
+
+# Delay each tile pin under its margin by a chain of buffers beside the pin
+foreach item $tile_pins {
+  lassign $item pin count
+  set cell [get_cells -of_objects $pin]
+  set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+      -buffer_name pin_hold_$delayed -net_name pin_hold_net_$delayed
+    incr delayed
+  }
 }
 
 # Legalize the new cells only
@@ -157,7 +256,7 @@ set nets {}
 foreach instance $added {
   foreach iterm [$instance getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
   }
@@ -171,6 +270,6 @@ foreach net [dict values $nets] {
 puts "Nets to route again: [dict size $nets]"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_ports_drc.rpt -verbose 1
-puts "After the ECO: $count port buffers, $delayed hold buffers, $split clock buffers"
+puts "After the ECO: $stages trunk delay stages, $count port buffers, $delayed hold buffers, $split clock buffers"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,7 +1,12 @@
 # Top setup ECO on the filled database
 #
 # Swap the cells of every path that misses setup at SS, or keeps less than
-# TOP_ECO_SETUP_MARGIN, to their SLVT twins. A twin has the same footprint
+# TOP_ECO_SETUP_MARGIN, to their SLVT twins. Paths that end on a tile's input
+# pin are held to TOP_ECO_TILE_MARGIN instead: the tile's timing view gives
+# each input one scalar setup time, taken at no input slew and without the
+# derates on the tile's own clock tree, and flat timing of run O read the
+# coefficient broadcast into u_tile_15 at -57.9 ps where the view gave
+# +11.3 ps at SS, with 137.7 ps of slew at the tile's pin. A twin has the same footprint
 # and pins, so the routed wires stay as they are and only the final report
 # and the GDS are made again. Registers and clock cells keep their
 # threshold voltage, so the clock tree and the hold of other paths from the
@@ -27,6 +32,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 
 set margin $::env(TOP_ECO_SETUP_MARGIN)
+set tile_margin $::env(TOP_ECO_TILE_MARGIN)
 set db [ord::get_db]
 puts "Before the ECO"
 report_worst_slack -max -digits 1
@@ -42,12 +48,24 @@ foreach register [all_registers -cells] {
 # Swap the data path cells of the paths under the margin, round by round
 set swapped_total 0
 for {set round 1} {$round <= 5} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max $margin]
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max [expr {max($margin, $tile_margin)}]]
   set swapped 0
+  set taken 0
   foreach path_end $ends {
+    set end [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set on_tile [expr {![catch {get_cells -of_objects $end} cell] && $cell ne ""
+      && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]}]
+    if {$slack >= ($on_tile ? $tile_margin : $margin)} {
+      continue
+    }
+    incr taken
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
+      if {[llength [get_ports -quiet [get_full_name $pin]]] > 0} {
+        continue
+      }
       if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
         continue
       }
@@ -70,7 +88,7 @@ for {set round 1} {$round <= 5} {incr round} {
       incr swapped
     }
   }
-  puts "Setup ECO round $round: [llength $ends] endpoints under $margin ps, $swapped cells swapped to SLVT"
+  puts "Setup ECO round $round: $taken endpoints under $margin ps (tile pins $tile_margin ps), $swapped cells swapped to SLVT"
   incr swapped_total $swapped
   if {$swapped == 0} {
     break

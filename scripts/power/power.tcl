@@ -31,14 +31,16 @@ if {[llength $tiles] != 16} {
   exit 1
 }
 
-# read each tile's parasitics under its instance, then the top's
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
-}
+# read the top's parasitics, then each tile's under its instance, in the
+# order of flat timing. Read the other way round, run O's workloads counted
+# 4,881 drivers as partly annotated, where flat timing counted none.
 if {$::env(POWER_TOP_SPEF) ne ""} {
   read_spef $::env(POWER_TOP_SPEF)
 } else {
   puts "Warning: no parasitics for the top's own nets"
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
 }
 
 # Count driven nets without parasitics. Dummy clock loads drive no net and
