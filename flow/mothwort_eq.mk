@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-all
+.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-hold eco-all
 
 synth floorplan place cts grt route finish:
 	$(TOP_MAKE) $@
@@ -58,8 +58,17 @@ eco-ports:
 	  TOP_ECO_CLOCK_REACH=$(TOP_ECO_CLOCK_REACH)
 	$(TOP_MAKE) do-6_report do-gds
 
-# The closing stages on the filled database, once: the setup ECO, the port and
-# clock ECO with its routing, and the setup ECO again on the new extraction.
+# Swap capture-side clock buffers to SLVT while the worst hold misses, without
+# moving a wire, then make the final report and the GDS again
+eco-hold:
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_hold TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	$(TOP_MAKE) do-6_report do-gds
+
+# The closing stages on the filled database, once: the setup ECO, the port
+# and clock ECO with its routing, the setup ECO again on the new extraction,
+# and the hold ECO for what that extraction moved (run P: hold -1.4 ps on one
+# scan input of the top, after the port and clock ECO split a leaf net).
 # The stamp keeps a later make from running them on their own result.
 eco-all: $(TOP_RESULTS)/6_eco.done
 
@@ -67,4 +76,5 @@ $(TOP_RESULTS)/6_eco.done:
 	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco
 	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-ports
 	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco
+	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-hold
 	touch $@
