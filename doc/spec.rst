@@ -803,11 +803,64 @@ routing removes buffers: in run O's first global routing the setup repair
 removed 44 buffers after the slew repair and left far tile pins of the
 broadcast at up to 1.1 ns of slew.
 
-After routing, a last stage swaps the cells of every path that keeps less
-than 10 ps of setup at SS to their SLVT twins on the filled database, so
-that no wire moves; registers and clock cells keep their threshold voltage.
-In run O it swapped 118 cells on 16 broadcast endpoints and took setup from
--25.9 to +11.3 ps.
+Closing stages
+~~~~~~~~~~~~~~
+
+After routing and fill, ``make -f flow/mothwort_eq.mk eco-all`` runs the
+closing stages on the filled database, once (a stamp file keeps a later
+``make`` from running them on their own result):
+
+1. The setup ECO swaps the cells of every path that keeps less than 10 ps of
+   setup at SS to their SLVT twins, which have the same footprint, so that no
+   wire moves; registers and clock cells keep their threshold voltage. Paths
+   that end on a tile's input pin are held to 70 ps instead. The tile's
+   timing view gives each input one scalar setup and hold time, taken with no
+   slew at the pin and without the derates on the tile's own tree, and flat
+   timing of run O read the broadcast into ``u_tile_15`` 69 ps worse than the
+   view (-57.9 against +11.3 ps at SS, with 137.7 ps of slew at the pin).
+2. The port and clock ECO, then routing of the changed nets and a new
+   extraction:
+
+   - The trunk is balanced on the extracted wires. The mean register arrival
+     of each tile (its clock pin plus its insertion, with the derates) and of
+     the top's own registers is taken late at SS and early at FF; the cost is
+     the sum over both corners of each tile's squared distance from the top's
+     mean, which is also the reference of the port budgets. Delay stages of
+     the trunk buffer go in front of the earliest quarter, as many (up to
+     four, each tried and taken out again) as lower the cost most; then trunk
+     and matching buffers are swapped to their SLVT twins one at a time, the
+     swap that lowers the cost most, while one lowers it by more than 1%. The
+     tree's balance at placement cannot see coupling: in run O the
+     upper-left branch segments carried 0.1 to 5.7 fF of coupling against
+     about 4.5 fF in the lower arm, and the upper-left tiles were clocked
+     67 ps before the top's mean at SS and 41 ps at FF.
+   - Every output port that logic drives gets a BUFx2 beside its pin.
+     Placement's port buffering passes by ports whose driver is held
+     constant by case analysis, as the ``scan_out`` gates are in the
+     functional mode.
+   - Every register clock pin over 50 um from the buffer that drives it gets a
+     clock buffer halfway along the wire.
+   - Every register data pin under 3 ps of hold, where setup keeps 30 ps,
+     gets a BUFx2 in front of it; an output port under 3 ps gets one in front
+     of its output buffer; and a tile input pin under 40 ps of hold gets a
+     chain of BUFx2 (one for every 12 ps missing, at most four) where its
+     setup keeps the 70 ps of step 1 plus 30 ps. Flat timing of run O found
+     the view's hold at the scan input of ``u_tile_8`` 32 ps short.
+
+3. The setup ECO again, on the new extraction.
+4. The hold ECO, for what that extraction moved, without routing: while the
+   worst hold slack is negative, the capture-side clock buffer (one that the
+   launch register's clock does not pass) whose SLVT twin raises the worst
+   hold slack most, with setup kept at 10 ps, is swapped. A second round of
+   step 2 on run P stopped in detailed routing on the ``clk`` net
+   (DRT-0206), so the flow does not route twice.
+
+In run P (run O's database through these stages) the port and clock ECO
+added three delay stages in front of the upper-left quarter and swapped eight
+trunk buffers, and took the spread between the groups from 85.7 to 23.0 ps at
+SS and from 60.9 to 18.5 ps at FF after routing; the hold ECO swapped one
+clock buffer (-1.4 to +0.9 ps). The run record in ``runs/`` gives the
+figures.
 
 The tile keeps 13 ps of hold margin in its repair and 6 ps at sign-off,
 because the extracted layout moves the tile's worst scan shift paths by up to

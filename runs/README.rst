@@ -211,13 +211,25 @@ leave out taps unless stated.
      - 0 (router, 8 iterations)
      - 602.64 x 301.32 um L, 59,877 top cells
      - mothwort_eq_route_O.rst, mothwort_eq_signoff_O.txt, flat_timing_O.txt
+   * - Top, run P
+     - e4b7636
+     - run O's filled database through the closing ECO stages
+     - +11.4 (sign-off), +10.4 (flat)
+     - 0 (sign-off)
+     - +0.9 (sign-off), -6.2 (flat, FF, one scan link into ``u_tile_8``)
+     - 0
+     - 0 (router, 5 iterations of the ECO routing)
+     - 602.64 x 301.32 um L, 59,913 top cells
+     - mothwort_eq_route_P.rst, mothwort_eq_signoff_P.txt, flat_timing_P.txt
 
 The top's clock trunk and runs M and N through the tree and global routing
 are in mothwort_eq_trunk.rst (with mothwort_eq_trunk_M.txt and
 mothwort_eq_trunk_N.txt), run N's routing and sign-off in
 mothwort_eq_route_N.rst and mothwort_eq_signoff_N.txt, run O from synthesis
 to its ECO and sign-off in mothwort_eq_route_O.rst and
-mothwort_eq_signoff_O.txt, the tile rebuilt from a clean checkout in
+mothwort_eq_signoff_O.txt, run P (run O through the closing ECO stages) in
+mothwort_eq_route_P.rst and mothwort_eq_signoff_P.txt, the tile's release
+run in eq_tile_release.txt, the tile rebuilt from a clean checkout in
 eq_tile_clean.txt, and the read-back of the hand-off views in
 handoff_check.txt.
 
@@ -226,9 +238,9 @@ Records: trial synthesis and the choice of ``TAPS``
 (eq_tile_*.txt), the top's floorplan and placement (mothwort_eq_*.rst), and
 the CI checks seen failing on damaged inputs (ci_checks.txt).
 
-Pictures: the placed top (mothwort_eq_placed.png), the routed top of run O
+Pictures: the placed top (mothwort_eq_placed.png), the routed top of run P
 with its tiles drawn as boxes (mothwort_eq_routed.png, ``make pictures``),
-the routed tops of runs N and L (mothwort_eq_routed_N.png,
+the routed tops of runs O, N and L (mothwort_eq_routed_O.png, mothwort_eq_routed_N.png,
 mothwort_eq_routed_L.png), the tile's
 cells (eq_tile_placed.png) and the routed tile (eq_tile_routed.png).
 

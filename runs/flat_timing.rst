@@ -375,6 +375,46 @@ registers are the earliest port registers and the scan links into the late
 tiles lose hold. The broadcast into ``u_tile_15`` still reads about 70 ps
 worse flat than on the views, where sign-off's setup passes by 11.3 ps.
 
+Run P, the closing ECO stages
+-----------------------------
+
+On run P's final databases (run O through the port and clock ECO, the setup
+ECO with 70 ps into tile pins and the hold ECO; tile run E), 7.0 minutes on 4
+threads (``flat_timing_P.txt``). SLVT share, utilization and port skew from
+``scripts/design_figures.sh`` are in the same record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run O
+     - Run P
+   * - Setup at SS, ``clk``
+     - -57.9 ps (13 endpoints, broadcast to ``u_tile_15``)
+     - +10.4 ps (``u_tile_15/coef_q[133]``)
+   * - Hold at SS, ``clk``
+     - -6.8 ps (scan link into ``u_tile_8``)
+     - +12.1 ps
+   * - Hold at FF, ``clk``
+     - -23.8 ps (160 endpoints, worst the scan link into ``u_tile_8``)
+     - -6.2 ps (1 endpoint, the scan link from ``scan_in[4]`` into
+       ``u_tile_8``)
+   * - Hold inside the tiles, FF, flat against alone
+     - +10.3 ps against +10.6 ps
+     - +10.3 ps against +10.6 ps
+   * - Port skew at SS
+     - -55.9 ps at ``u_tile_0``'s soft output registers
+     - -18.2 ps at ``u_tile_14``'s soft output registers
+
+The trunk balance put the tiles and the top's registers within 23 ps of each
+other at SS and 18.5 ps at FF, which takes the port skew and most hold
+misses; the setup ECO's 70 ps margin into tile pins swapped 628 cells of the
+broadcast to SLVT, which takes the setup miss. The remaining hold miss is a
+functional-mode check of a scan input: ``scan_in[4]`` enters ``u_tile_8``
+with a minimum input delay of 0 from the reference register, and the first
+flop of the tile's chain sits on a late clock-gate branch of the tile's tree.
+The tile's view reads +23 ps at the pin, against -6.2 ps flat.
+
 Not checked
 -----------
 

@@ -168,6 +168,40 @@ These drivers are taken to be the top's drivers of nets that end on tile
 pins, whose number grew with the repeaters that run O puts on the
 broadcast, but they were not listed net by net, so the failure stands.
 
+Run P
+-----
+
+``scripts/power/power.tcl`` now reads the top's parasitics before the
+tiles', in the order of flat timing. The cause of run O's count was checked
+first on run P's first-round netlists with ``report_parasitic_annotation``
+in two ``sta`` sessions that differ only in that order:
+
+::
+
+  top's SPEF first, then the 16 tiles'   Found 2730 unannotated drivers.  Found 0 partially unannotated drivers.
+  tiles' SPEFs first, then the top's     Found 2730 unannotated drivers.  Found 4881 partially unannotated drivers.
+
+(The 2,730 unannotated drivers are the tree builder's dummy loads and other
+drivers without a load, which the script leaves out of its count, as flat
+timing does.) On run P's final netlists, ``scripts/power_workloads.sh``
+with 4 threads, 28 minutes:
+
+::
+
+  leaf cells      447689
+  nets without parasitics 0, partly without 0
+  run          cycles   total_mW   tiles_mW     top_mW   clock_mW  saif_pins
+  workload       4146    212.181    180.997     31.184     32.012     99.86%
+  partial        4146     59.602     47.574     12.027     11.568     99.86%
+  idle           2000      9.217      3.577      5.640      4.745     99.86%
+
+  idle     / workload    4.34%  (limit 15%)  PASS
+  partial  / workload   28.09%  (limit 40%)  PASS
+  PASS
+
+Full-load power is 0.7 mW above run O's 211.45 mW; the difference was not
+broken down. The sign-off's own power figure for run P is 207.7 mW.
+
 What was not checked
 --------------------
 

@@ -213,6 +213,21 @@ netlist of that RTL passes, and run L's final netlist fails the new check at
 784 of 785 edges. The figures are in the record "Tile chains in the top's
 RTL".
 
+Run P
+-----
+
+On run P's final netlists, whose ``scan_out`` ports now have a BUFx2 each
+after the AND2 gate (``make scan-shift`` and ``make four-state`` steps run
+one after the other, 3 threads):
+
+::
+
+  Scan shift PASS: the tile, chains passed: 1
+  chain 0  clk      PASS  length 3709 (netlist 3709), inverted (netlist inverted), 0 of 1089 bits wrong
+  Scan shift PASS: the top, chains passed: 9
+  Four-state PASS: the rtl
+  Four-state PASS: the gates
+
 What was not checked
 --------------------
 
