@@ -32,9 +32,14 @@ report_worst_slack -min -digits 1
 
 # Choose the delay stages of the trunk balance before routing is opened, since
 # the trial stages are taken out again
-clock_eco_setup
-clock_eco_report "before the ECO"
-set stages [clock_eco_stages]
+# TOP_ECO_CLOCK_BALANCE=0 leaves the trunk as it is
+set balance [expr {![info exists ::env(TOP_ECO_CLOCK_BALANCE)] || $::env(TOP_ECO_CLOCK_BALANCE)}]
+set stages 0
+if {$balance} {
+  clock_eco_setup
+  clock_eco_report "before the ECO"
+  set stages [clock_eco_stages]
+}
 
 global_route -start_incremental
 remove_fillers
@@ -42,9 +47,11 @@ set existing {}
 foreach instance [$block getInsts] {
   dict set existing [$instance getName] 1
 }
-clock_eco_insert $stages
-clock_eco_swap
-clock_eco_report "after the ECO"
+if {$balance} {
+  clock_eco_insert $stages
+  clock_eco_swap
+  clock_eco_report "after the ECO"
+}
 
 # Read the constraints again, so that the port budgets count from the
 # register nearest the new mean, as sign-off reads them
