@@ -8,10 +8,11 @@ and time it from its Liberty models or flat from its netlists. The behaviour
 at the ports is given in the interface specification, and the plan of the
 block in the specification.
 
-Every figure below names the run that made it. Run O is the last routed top
-and run E the routed tile inside it (rebuilt byte for byte from a clean
-checkout, SIGNOFF PASS). Run O is not signed off, and its misses are listed
-under Open items. Sections that still quote runs L, N or D say so; their
+Every figure below names the run that made it. Run P is the last routed top
+(run O's layout through the closing ECO stages, SIGNOFF PASS) and run E the
+routed tile inside it (rebuilt byte for byte from a clean checkout, SIGNOFF
+PASS). The design's own checks that still miss on run P are listed under
+Open items. Sections that still quote runs L, N or D say so; their
 views were read back on those runs.
 
 Outline and notch
@@ -275,10 +276,10 @@ beyond what the chip's budget keeps outside the block.
    * - Top grid, from the M9 points
      - 2.0%
      - ``VSS`` 1.95% (13.6 mV), ``VDD`` 1.53% (10.7 mV), worst over the
-       top's own logic in the west slots (4.8, 62.6 um and 20.5, 75.3 um);
+       top's own logic in the west slots (4.8, 62.6 um and 20.4, 75.3 um);
        run N, with the top's M5 straps at twice the pitch, read 2.47% and
        2.23%
-     - run O
+     - run P (run O alike)
    * - Tile, from the M5 points under the top's M6 straps
      - 1.0%
      - 0.43% (3.03 mV)
@@ -341,12 +342,18 @@ check, which read them at SS and FF only.
 Inside the block the top's tree drives each tile's clock pin, and each tile
 has its own tree of about 170 to 216 ps at SS behind one entry buffer (run
 E). The top's trunk gives every tile clock pin the same nine BUFx12 stages
-(the specification, Clock trees). In run O the routed trunk reaches the six
-tiles of the upper-left quarter about 60 ps before the other ten (409 to
-420 ps at SS against 465 to 495 ps), so flat timing finds the soft output
-registers of ``u_tile_0`` 55.9 ps before the mean at SS (run N read 44.5 ps
-at worst, run L 117.3 ps). The sign-off's own port skew check, which sees
-the top's registers only, passes.
+(the specification, Clock trees), and the closing stages balance it again on
+the extracted wires. In run O the routed trunk reached the six tiles of the
+upper-left quarter about 60 ps before the other ten; in run P, after three
+delay stages in front of that quarter and eight SLVT trunk buffers, the mean
+register arrivals of the 16 tiles and of the top's registers lie within
+23.0 ps of each other at SS and 18.5 ps at FF. Flat timing finds the port
+registers within 18.2 ps of the mean at SS (run O: 55.9 ps); the sign-off's
+port skew check, which sees the top's registers only, reads 24.6 ps at SS,
+18.7 ps at TT and 16.2 ps at FF, and the mean arrival at the top's
+registers (the budgets' reference, BUFx4 driver) is 663.4, 514.4 and
+428.5 ps at SS, TT and FF for ``clk`` and 133.4, 98.7 and 79.0 ps for
+``reg_clk`` (run P).
 
 Port timing
 -----------
@@ -410,10 +417,10 @@ that arrival.
 In scan shift every input has 4 ns each way and every output 10 fF. In
 functional timing ``scan_mode`` and ``scan_en`` are held at 0.
 
-Run L does not meet these budgets everywhere (see Open items). Its worst
-setup slack in functional mode is -219.1 ps at SS, on the coefficient
-broadcast inside the block, and the port registers are spread by up to
-60.5 ps around the mean arrival, against 50 ps.
+Run P meets these budgets in both modes at SS, TT and FF on the tile views:
+worst setup +11.4 ps (functional, SS), worst hold +0.9 ps (FF), output hold
+on ``soft_data`` +30.9 ps (FF), and the port registers within 24.6 ps of the
+mean arrival (sign-off of run P).
 
 Reset
 -----
@@ -589,8 +596,9 @@ at SS and FF against both netlists flat, under the same bare constraints,
 within 3 ps, and the insertion delay of each model against the flat arrivals.
 It times both levels in both modes at SS and FF with the resolved constraints
 and with the project's own, and compares the worst slack of every path group.
-``build/handoff_check/summary.txt`` holds the result. On run L the check
-fails on ``soft_data`` alone, for the wire given above, and the hand-off
+``build/handoff_check/summary.txt`` holds the result. On runs L, O and P
+the check fails on ``soft_data`` alone, for the wire given above (run P: up
+to 12.5 ps at FF), and the hand-off
 check record in ``runs/`` shows it failing on a damaged abstract and a
 damaged model.
 
@@ -623,67 +631,53 @@ on ``rx_data`` (Gaussian, 4 codes rms per component) with ``rx_valid`` low.
      - 4,146
      - 20 idle cycles, eight slots from cycle 20, each a packet with a new
        channel (8 packets), 30 idle cycles
-     - 211.45
+     - 212.18
      -
    * - ``partial``
      - 4,146
      - as full load, with packets in slots 0 and 4 only (2 packets, one
        slot in four), and four register reads from cycle 2,680, 90 cycles
        apart
-     - 59.36
-     - 28.07% (limit 40%)
+     - 59.60
+     - 28.09% (limit 40%)
    * - ``idle``
      - 2,000
      - no packet, noise with ``rx_valid`` low, stray valid beats at cycles
        300 to 302, 700 and 1,000, an ``rx_start`` without ``rx_valid`` at 900,
        and six register reads
-     - 9.12
-     - 4.31% (limit 15%)
+     - 9.22
+     - 4.34% (limit 15%)
 
-The figures are those of run O with run E's tiles (run N gave 209.46 mW,
-28.00% and 4.22%). The tiles draw 180.60 mW of the full load. The script
-counts 4,881 drivers whose nets are only partly annotated with parasitics,
-over its own limit of 1% of the leaf cells, so it reports a failure
-alongside these figures (run L had 3,518). Fill, tap cells and the grid draw nothing in these figures,
+The figures are those of run P with run E's tiles (run O gave 211.45 mW,
+28.07% and 4.31%). The tiles draw 181.00 mW of the full load. Every driver of
+both levels has its parasitics (run O's count of 4,881 partly annotated
+drivers came from reading the tiles' parasitics before the top's). The
+sign-off's own power figure is 207.7 mW. Fill, tap cells and the grid draw nothing in these figures,
 and the zero-delay simulation counts no glitches. The workload power record
 in ``runs/`` gives the method and what it leaves out.
 
 Open items
 ----------
 
-Run O fails sign-off on the items below, which stand in the sign-off's list of
-open items. Each one affects what you receive.
+Run P passes sign-off at both levels. The design's own checks below still
+miss; each stands in the sign-off's list of open items as a row of the
+project's own.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run O)
+     - Figure (run P)
      - What it means for you
-   * - Output hold
-     - hold at FF on 13 ``soft_data`` outputs of ``u_tile_0``, worst
-       -2.9 ps against the minimum output delay of 0
-     - those outputs can change up to 2.9 ps before the mean clock arrival
-       at FF; allow it in the decoder's input hold
-   * - Scan output buffers
-     - the 9 ``scan_out`` pins are driven straight by their gating AND2
-       cells
-     - the AND2 drives your wire directly; keep the load on ``scan_out``
-       small (10 fF in the block's constraints)
-   * - Clock slew
-     - 106.2 ps at TT at ``u_lms.beat_position[7][1]``, 92 um from its leaf
-       buffer, and a second pin of that net just over 60 ps
-     - none beyond those registers' timing, which meets
    * - Flat timing
-     - setup -57.9 ps at SS on the broadcast to ``u_tile_15``; hold -6.8 ps
-       at SS and -23.8 ps at FF (160 endpoints, worst the scan link into
-       ``u_tile_8``); hold inside the tiles +10.3 ps at FF flat against
-       +10.6 ps alone
-     - flat timing is worse than the sign-off's timing on the tile views,
-       because the upper-left quarter's tiles are clocked early (see Clocks)
-       and the views' input constraints do not change with the slew at the
-       tile pins
+     - hold -6.2 ps at FF on one endpoint, the scan link from ``scan_in[4]``
+       into ``u_tile_8``, where the tile's view reads +23 ps; every other
+       flat figure passes (setup +10.4 ps, hold +12.1 ps at SS, port skew
+       -18.2 ps, hold inside the tiles +10.3 ps at FF)
+     - in the functional mode ``scan_en`` is low and the scan input is not
+       taken; in scan shift the inputs have 4 ns of budget. Hold
+       ``scan_in[4]`` stable for 6.2 ps past the mean clock arrival at FF if
+       your own timing checks that path
    * - Timing models
-     - the late clock to output of ``soft_data`` is up to 12.5 ps earlier in
-       the model than in flat timing (run O's read-back)
+     - the late clock to output of ``soft_data`` is up to 12.5 ps earlier in the model than in flat timing at FF (10.2 ps at SS), run P's read-back
      - add that much to the model's ``soft_data`` arcs

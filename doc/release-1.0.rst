@@ -1,10 +1,12 @@
 Mothwort-EQ 1.0
 ===============
 
-Version 1.0 is the frozen RTL with the equalizer tile signed off and the top
-routed to GDS but not signed off. Its figures come from the files of commit
-f69209c. Chip integration can start floorplanning and timing against its views,
-but the top's open items below stand until a later release closes them.
+Version 1.0 is the frozen RTL with both levels signed off: the equalizer tile
+(tile run E) and the top (run P, run O's layout through the closing ECO
+stages). Both read SIGNOFF PASS from ``signoff run`` in full. Its figures come
+from the files of commit 8be5761, with the design's own checks of the
+records named below. ``make signoff`` has not run from end to end on the top
+(see Sign-off).
 
 Sign-off
 --------
@@ -18,28 +20,35 @@ Sign-off
      - How it was built
    * - ``eq_tile``
      - tile run E, rebuilt from a clean checkout
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks; ``--release``: SIGNOFF PASS, 28 checks
      - ``make views`` and ``make signoff-tile`` on a fresh clone of commit
        5078e18 with an empty build folder; the result equals run E byte for
        byte
    * - ``mothwort_eq``
-     - top run O
-     - SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open
-     - the committed flow run stage by stage (commit 6c900ed), then the setup
-       ECO of commit f69209c; ``signoff run`` in full with ``--record``
+     - top run P
+     - SIGNOFF PASS, 29 checks; ``--release``: SIGNOFF PASS, 30 checks
+     - the committed flow run stage by stage to run O's filled database
+       (commit 6c900ed, then the setup ECO of commit f69209c), then the port
+       and clock ECO with routing, the setup ECO and the hold ECO (scripts
+       of commits 3cc9d4e and 8be5761, the port and clock ECO in an earlier
+       state of its script); ``signoff run`` in full with ``--record``
 
 ``make signoff`` has not run from end to end. Its tile part has; the top was
 built with the same stage commands, with 12 threads for detailed routing
-where ``make`` pins 8. ``signoff run --release`` was not run on the top,
-because three of its checks are open.
+where ``make`` pins 8, and its port and clock ECO ran with an earlier state
+of the script than the one committed, so a rebuild will not repeat run P
+exactly (the run record of run P).
 
 The tile's figures: setup +40.6 ps at SS, hold +9.8 ps at worst (TT), static
 drop 0.43%, 23,938 synthesized cells on 88.56 by 64.80 um.
 
-The top's figures (run O): setup +11.3 ps at SS after the ECO, static drop
-1.95% (VSS) and 1.53% (VDD) against 2.0%, no pin over the slew or
-capacitance limits, DRC clean on the deck's 379 sampled windows, LVS and routing clean, every register of the
-netlist proved against the RTL, 447,653 placed cells with the tiles.
+The top's figures (run P): setup +11.4 ps at SS, hold +0.9 ps at FF, in both
+modes at SS, TT and FF; port skew 24.6 ps at SS against 50 ps; clock slew
+27.6 ps at worst against 60 ps; static drop 1.95% (VSS) and 1.53% (VDD)
+against 2.0%; no pin over the slew or capacitance limits and every output
+port buffered; DRC clean on the deck's 379 sampled windows, LVS and routing
+clean; every register of the netlist proved against the RTL; 447,689 placed
+cells with the tiles.
 
 Power
 -----
@@ -56,21 +65,20 @@ the integration notes (Power):
      - Ratio to full load
    * - Full load (eight packets)
      - 4,146
-     - 211.45, of which 180.60 in the tiles
+     - 212.18, of which 181.00 in the tiles
      -
    * - Partial load (one slot in four)
      - 4,146
-     - 59.36
-     - 28.07% (limit 40%)
+     - 59.60
+     - 28.09% (limit 40%)
    * - Idle (clock running, ``rx_valid`` low)
      - 2,000
-     - 9.12
-     - 4.31% (limit 15%)
+     - 9.22
+     - 4.34% (limit 15%)
 
-Sign-off's own power figure for the full-load run is 207.6 mW. The SLVT
-share is 1.29% (limit 32%). The power script reports a failure besides these
-figures, because 4,881 drivers are only partly annotated with parasitics
-(its limit is 4,476).
+Sign-off's own power figure for the full-load run is 207.7 mW. The SLVT
+share is 1.43% (limit 32%). Every driver of both levels has its parasitics
+in the power run (``make power`` on run P, PASS).
 
 Views
 -----
@@ -81,37 +89,22 @@ the merged GDS of the top with its 16 tile instances, the top's LEF abstract
 top at SS, TT and FF (each from a session of its own, without a driving cell
 on the clock port), the final netlists of both levels with scan, SPEF of both
 levels at each corner, and the SDC of each mode. ``make handoff-check``
-reads them back against the layout and flat timing. On run O the read-back
-passes on the abstract's outline, pins and layers, the GDS's cells, labels
-and tiles, and every input and output but one group: the models give the
-late clock to output of ``soft_data`` up to 12.5 ps earlier than flat timing
-at FF (10.2 ps at SS), against the check's 3 ps. Add that much to those
-arcs.
+reads them back against the layout and flat timing. On run P the read-back passes on the abstract's outline, pins and layers, the GDS's cells, labels and tiles, the constraints and every input, and fails on one group of outputs: the models give the late clock to output of ``soft_data`` up to 12.5 ps earlier than flat timing at FF (10.2 ps at SS), against the check's 3 ps. Add that much to those arcs.
 
 Open items
 ----------
 
-Each stands in ``signoff/pending`` with its figure and cause.
+Each stands in ``signoff/pending`` with its figure and cause, as a row of the
+project's own checks; no sign-off check is open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run O)
-   * - Output hold (``slack``)
-     - hold at FF on 13 ``soft_data`` outputs of ``u_tile_0``, worst -2.9 ps
-   * - Scan output buffers (``electrical``)
-     - the 9 ``scan_out`` pins are driven straight by their gating AND2
-       cells
-   * - Clock slew (``clocks``)
-     - 106.2 ps at TT against 60 ps at ``u_lms.beat_position[7][1]``
+     - Figure (run P)
    * - Flat timing
-     - setup -57.9 ps at SS, hold -23.8 ps at FF, flat port skew -55.9 ps
+     - hold -6.2 ps at FF on the scan link from ``scan_in[4]`` into
+       ``u_tile_8`` (the tile's view reads +23 ps); every other flat figure
+       passes
    * - Timing models
-     - the model's ``soft_data`` clock to output up to 12.5 ps early
-
-The first three have one scripted ECO (``make -f flow/mothwort_eq.mk
-eco-ports``) that placed and globally routed its cells on run O but was
-stopped in detailed routing. The output hold and most of the flat misses
-come from one cause: after routing, the six tiles of the upper-left quarter
-are clocked about 60 ps before the other ten.
+     - the models' ``soft_data`` clock to output up to 12.5 ps early (hand-off read-back)

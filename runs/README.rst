@@ -228,8 +228,8 @@ mothwort_eq_trunk_N.txt), run N's routing and sign-off in
 mothwort_eq_route_N.rst and mothwort_eq_signoff_N.txt, run O from synthesis
 to its ECO and sign-off in mothwort_eq_route_O.rst and
 mothwort_eq_signoff_O.txt, run P (run O through the closing ECO stages) in
-mothwort_eq_route_P.rst and mothwort_eq_signoff_P.txt, the tile's release
-run in eq_tile_release.txt, the tile rebuilt from a clean checkout in
+mothwort_eq_route_P.rst and mothwort_eq_signoff_P.txt, the release runs
+in eq_tile_release.txt and mothwort_eq_release.txt, the tile rebuilt from a clean checkout in
 eq_tile_clean.txt, and the read-back of the hand-off views in
 handoff_check.txt.
 
