@@ -156,6 +156,27 @@ no change of this round touched) anew and left its path off the root
 buffer's pin; why that net was routed again was not found. The script ended
 without writing its database, so run P keeps round one's.
 
+A third round on a copy of run P's final database (commit 3539a50, with
+``TOP_ECO_CLOCK_BALANCE=0``, so that the trunk is left as it is) found the
+same 8 cells to place (two before ``u_tile_8/scan_in``, at 23.2 ps through
+the view); the round took 38 minutes, its routing came down to 4
+violations, and it stopped on the same net with the same path:
+
+::
+
+  Error: clk 1 pin not visited #guides = 9
+  Error: checkConnectivity break, net clk
+  frPathSeg: begin (204 75330 ) end ( 204 75420 ) layerNum 10
+  frPathSeg: begin (1557 75411 ) end ( 1647 75411 ) layerNum 4
+  [ERROR DRT-0206] checkConnectivity error.
+
+So the second round's trunk swaps were not the cause. Run P's own ``clk``
+route, which round one laid, runs from the port on M5 down to an M2 taper
+and a via onto the root buffer's pin at (1.665, 75.555) um; sign-off's
+routing and LVS checks pass on it. The rerouted path of the later rounds
+ends on M1 at (1.647, 75.411) um instead. The port's pin lies off the
+routing tracks (DRT-0422 on every run).
+
 Hold ECO without routing
 ------------------------
 

@@ -59,8 +59,9 @@ The design's own checks on run P, each named in
 - Flat timing: setup +10.4 ps (run O: -57.9 ps), hold +12.1 ps at SS, port
   skew -18.2 ps (run O: -55.9 ps), hold inside the tiles +10.3 ps at FF; one
   miss, **hold -6.2 ps at FF on the scan link from `scan_in[4]` into
-  `u_tile_8`**, where the tile's view reads +23 ps. The ECO round that would
-  have delayed it stopped in detailed routing (DRT-0206 on the `clk` net).
+  `u_tile_8`**, where the tile's view reads +23 ps. Two ECO rounds that
+  would have delayed it (the second without touching the trunk) stopped in
+  detailed routing (DRT-0206 on the `clk` net).
 - Workload power at TT: 212.2 mW at full load, idle 4.34% and partial load
   28.09% of it, no driver without or partly without parasitics: PASS (the
   run O failure came from reading the tiles' parasitics before the top's).
