@@ -77,6 +77,12 @@ Open: `make signoff` from a clean checkout for the top, the flat hold miss
 and the models' `soft_data` clock to output above. Closed by run P: the
 top's sign-off, flat setup and port skew, the workload power run.
 
+Records are in [runs/](runs/README.rst): run P in runs/mothwort_eq_route_P.rst
+with its sign-off and release runs (runs/mothwort_eq_signoff_P.txt,
+runs/mothwort_eq_release.txt), run O in runs/mothwort_eq_route_O.rst, the
+clean tile in runs/eq_tile_clean.txt, the clock trunk in
+runs/mothwort_eq_trunk.rst.
+
 **RTL freeze** is declared at commit 18f25c0. The RTL has changed since only
 at the top, for the sign-off report lines quoted in commit d94139b (tile
 chains wired in the top's RTL, `scan_out` held at 0 outside test mode). The
