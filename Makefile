@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 JOBS ?= 4
 TILE_CORES ?= 6
 TOP_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
 
 TILE_RESULTS = build/orfs/eq_tile/results/asap7/eq_tile/base
 TOP_RESULTS = build/orfs/mothwort_eq/results/asap7/mothwort_eq/base
@@ -110,10 +111,13 @@ views: tile-final
 	$(MAKE) -f flow/eq_tile.mk views TILE_VIEW_SOURCE=6_final NUM_CORES=$(TILE_CORES)
 
 # Top to GDS on the routed tile's views, then the closing ECO stages on its
-# filled database (setup, port and clock with routing, setup again)
+# filled database (setup, port and clock with routing, setup again, hold).
+# Global routing and what comes before it run on TOP_CORES threads, detailed
+# routing and what follows on TOP_ROUTE_CORES, as top runs O and P did.
 top-final: views
-	$(MAKE) -f flow/mothwort_eq.mk finish NUM_CORES=$(TOP_CORES)
-	$(MAKE) -f flow/mothwort_eq.mk eco-all NUM_CORES=$(TOP_CORES)
+	$(MAKE) -f flow/mothwort_eq.mk grt NUM_CORES=$(TOP_CORES)
+	$(MAKE) -f flow/mothwort_eq.mk finish NUM_CORES=$(TOP_ROUTE_CORES)
+	$(MAKE) -f flow/mothwort_eq.mk eco-all NUM_CORES=$(TOP_ROUTE_CORES)
 
 # Sign-off of each level
 # The top's sign-off reads the tile's own power from the tile's run.
