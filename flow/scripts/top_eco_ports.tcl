@@ -255,7 +255,6 @@ detailed_placement
 foreach instance $moved {
   $instance setPlacementStatus PLACED
 }
-filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Route the changed nets again
@@ -277,6 +276,13 @@ foreach net [dict values $nets] {
 puts "Nets to route again: [dict size $nets]"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_ports_drc.rpt -verbose 1
+
+# Fill after routing, as the flow's own stages do. With the fill placed before
+# routing, run P's first round began its repair from 583 spacing violations
+# on M1 and M2 spread over the whole die, and two later rounds stopped on the
+# clk net (DRT-0206)
+filler_placement $::env(FILL_CELLS)
+global_connect
 puts "After the ECO: $stages trunk delay stages, $count port buffers, $delayed hold buffers, $split clock buffers"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
