@@ -49,7 +49,7 @@ eco:
 # ports under the hold margin at FF, routing only the changed nets, then make
 # the final report and the GDS again
 TOP_ECO_HOLD_MARGIN ?= 3
-TOP_ECO_TILE_HOLD_MARGIN ?= 40
+TOP_ECO_TILE_HOLD_MARGIN ?= 15
 TOP_ECO_CLOCK_REACH ?= 50
 TOP_ECO_CLOCK_BALANCE ?= 1
 eco-ports:

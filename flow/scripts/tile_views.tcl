@@ -13,9 +13,33 @@ read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract a routed tile, and estimate wires before routing
+# extract_parasitics fills the database only: the timer sees the extracted
+# wires once they are written and read back. Until commit fda0028 the views
+# were written without that step, so with no wire at all: at FF the view gave
+# scan_in a hold time of 95.7 ps, where the same netlist with its extracted
+# wires gives 121.7 ps, and its clock tree path of 128.2 ps was 150.8 ps.
+proc annotation_count {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $text -> count] } {
+    error "no count in the parasitic annotation report: $text"
+  }
+  return $count
+}
 if { $stage >= 5 } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/${source}_views.spef
+  write_spef $spef
+  set before [annotation_count]
+  read_spef $spef
+  set after [annotation_count]
+  # Drivers without a load keep no parasitics; any more than 2% is a failed read
+  if { $after * 50 > $before } {
+    error "parasitics of $spef reach too few drivers: $after of $before left unannotated"
+  }
+  puts "Read $spef: $after of $before drivers left unannotated"
 } else {
   if { $stage >= 4 } {
     set_wire_rc -clock -layer M5

@@ -128,9 +128,11 @@ foreach item $far {
 # Find the pins under the hold margin: the output buffers of ports, the data
 # pins of registers whose setup slack leaves room for a buffer, and the input
 # pins of tiles under TOP_ECO_TILE_HOLD_MARGIN. The tile's timing view gives
-# each input one scalar hold time, which flat timing of run O found 32 ps
-# short on the scan link into u_tile_8 (-23.8 ps flat at FF against +23.0 ps
-# through the view after the trunk balance); a tile pin is delayed only where
+# each input one scalar hold time, taken without the derates (write_timing_model
+# sets them aside) and at no slew on the tile's pins. On the scan link into
+# u_tile_8 of run P that view, written with its extracted wires, asks 121.7 ps
+# at FF where flat timing reads 127.9 ps (the views of runs O and P were
+# written without wires and asked 95.7 ps); a tile pin is delayed only where
 # its setup slack keeps the tile pins' setup margin of the setup ECO.
 set tile_hold_margin $::env(TOP_ECO_TILE_HOLD_MARGIN)
 set tile_setup_floor [expr {$::env(TOP_ECO_TILE_MARGIN) + 30.0}]
