@@ -10,7 +10,8 @@
 # and pins, so the routed wires stay as they are and only the final report
 # and the GDS are made again. Registers and clock cells keep their
 # threshold voltage, so the clock tree and the hold of other paths from the
-# same registers do not move. Parasitics come from the final report's SPEF
+# same registers do not move. Drivers over the slew limit at SS are swapped
+# too (top_eco_slew.tcl). Parasitics come from the final report's SPEF
 # of the same wires, since extraction here would drop the router's patch
 # wires from the database before it is written.
 
@@ -96,6 +97,12 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 
 puts "After the ECO: $swapped_total cells swapped"
+
+# Swap the drivers over the slew limit to their SLVT twins as well: with the
+# tile's views carrying their wires, each tile input shows its wire's load,
+# and run P's driver of u_tile_5/win_data[45] (place31059, a BUFx2)
+# then read 324.8 ps at SS against 320
+source $::env(FLOW_SCRIPTS)/top_eco_slew.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
