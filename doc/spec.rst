@@ -653,9 +653,13 @@ The tile's tree drives its 1,533 scan flops and six clock gates. One buffer
 (``clkbuf_pin``) beside the clock pin drives both roots of the tree, so that
 the pin has a single load. The top's wire into the tile and the slew it brings
 are then common to every path inside the tile, and flat timing reads the same
-hold there as the tile alone. The insertion delay, between 170 and 216 ps at
-SS and between 101 and 128 ps at FF (tile run E), stands in the tile's timing
-views as the clock tree path of its clock pin.
+hold there as the tile alone. The insertion delay, between 212 and 248 ps at
+SS and between 130 and 151 ps at FF on rising edges (tile run E, extracted
+wires), stands in the tile's timing views as the clock tree path of its clock
+pin. Views written before commit 40f5a42 left the extracted wires out of the
+timer and gave 170 to 216 ps and 101 to 128 ps; every top run up to P was
+built and signed off on those (run record "Tile timing views without their
+wires").
 
 The top's tree has two parts: a trunk from ``clk`` to 16 tile clock pins and
 to the root of the top's own logic, and below that root a tree that the tree
