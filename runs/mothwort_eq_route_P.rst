@@ -177,6 +177,38 @@ routing and LVS checks pass on it. The rerouted path of the later rounds
 ends on M1 at (1.647, 75.411) um instead. The port's pin lies off the
 routing tracks (DRT-0422 on every run).
 
+A fourth round (run S) on a copy of run P's filled database, with the scripts
+of commit e569c01: the tile's views written again with their extracted wires
+(run record "Tile timing views without their wires"), tile pins under 15 ps
+of hold delayed, no change to the trunk, and the fill placed after detailed
+routing instead of before it. It found the same 8 cells (two before
+``u_tile_8/scan_in``, now at -2.8 ps through the corrected view; 6 register
+pins under 3 ps). Detailed routing (8 threads) took the same course as the
+third round, so the fill had no part in it: 143 violations a tenth of the
+way through the first pass, 308 after it, then 277, 276, 7, 6, 4, 4, and the
+same stop after 63 minutes:
+
+::
+
+  Error: clk 1 pin not visited #guides = 9
+  Error: checkConnectivity break, net clk
+  frPathSeg: begin (204 75330 ) end ( 204 75420 ) layerNum 10
+  frPathSeg: begin (1557 75411 ) end ( 1557 75420 ) layerNum 6
+  frPathSeg: begin (1557 75411 ) end ( 1647 75411 ) layerNum 4
+  frPathSeg: begin (204 75420 ) end ( 1557 75420 ) layerNum 8
+  [ERROR DRT-0206] checkConnectivity error.
+
+The ``clk`` net is 1.6 um long: the port's pin is an M4 shape of 0.24 by
+0.024 um at the die's west edge (0 to 0.24, 75.318 to 75.342 um), and the
+root buffer ``clk_trunk_root34396`` stands at x = 1.62 um with its input pin
+on M1; the net carries the tree's non-default rule. Every round after the
+first re-laid it and stopped 18 nm short of that pin. Each round that routes
+on run P's database starts from the first round's ``clk`` wire, and the
+first round itself, on run O's wire, closed. ``TOP_ECO_REROUTE_NETS=clk``
+(commit after e569c01) takes the named nets' wires and non-default rule off
+before routing, so that the router lays them from their guides; it was not
+run, since the clean build of the top held the machine's memory from then on.
+
 Hold ECO without routing
 ------------------------
 

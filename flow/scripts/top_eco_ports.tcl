@@ -269,6 +269,22 @@ foreach instance $added {
     }
   }
 }
+# Nets named in TOP_ECO_REROUTE_NETS lose their wires and their non-default
+# rule as well, and are routed again from their guides. Two rounds on run P
+# stopped at the end of detailed routing on the clk net (DRT-0206, a pin not
+# reached): its 1.6 um from the M4 port pin to the root buffer's M1 pin at the
+# die's edge carries the tree's double width and spacing, and the repair of
+# a neighbour left it ending on M1 short of the pin
+if {[info exists ::env(TOP_ECO_REROUTE_NETS)]} {
+  foreach name $::env(TOP_ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to route again"
+    }
+    $net setNonDefaultRule NULL
+    dict set nets $name $net
+  }
+}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -279,10 +295,10 @@ puts "Nets to route again: [dict size $nets]"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_ports_drc.rpt -verbose 1
 
-# Fill after routing, as the flow's own stages do. With the fill placed before
-# routing, run P's first round began its repair from 583 spacing violations
-# on M1 and M2 spread over the whole die, and two later rounds stopped on the
-# clk net (DRT-0206)
+# Fill after routing, as the flow's own stages do. The router's course did
+# not depend on it: with the fill placed after, a round on run P began from
+# the same 143 spacing violations a tenth of the way through the die as with
+# the fill placed before, and stopped on the clk net the same way (DRT-0206)
 filler_placement $::env(FILL_CELLS)
 global_connect
 puts "After the ECO: $stages trunk delay stages, $count port buffers, $delayed hold buffers, $split clock buffers"
