@@ -202,10 +202,11 @@ The ``clk`` net is 1.6 um long: the port's pin is an M4 shape of 0.24 by
 0.024 um at the die's west edge (0 to 0.24, 75.318 to 75.342 um), and the
 root buffer ``clk_trunk_root34396`` stands at x = 1.62 um with its input pin
 on M1; the net carries the tree's non-default rule. Every round after the
-first re-laid it and stopped 18 nm short of that pin. Each round that routes
+first re-laid it and ended it on M2 at (1.647, 75.411) um, where the first
+round's wire reaches the pin through a via at (1.665, 75.555) um. Each round that routes
 on run P's database starts from the first round's ``clk`` wire, and the
 first round itself, on run O's wire, closed. ``TOP_ECO_REROUTE_NETS=clk``
-(commit after e569c01) takes the named nets' wires and non-default rule off
+(commit adbbebd) takes the named nets' wires and non-default rule off
 before routing, so that the router lays them from their guides; it was not
 run, since the clean build of the top held the machine's memory from then on.
 
