@@ -174,7 +174,7 @@ So the second round's trunk swaps were not the cause. Run P's own ``clk``
 route, which round one laid, runs from the port on M5 down to an M2 taper
 and a via onto the root buffer's pin at (1.665, 75.555) um; sign-off's
 routing and LVS checks pass on it. The rerouted path of the later rounds
-ends on M1 at (1.647, 75.411) um instead. The port's pin lies off the
+ends on M2 at (1.647, 75.411) um instead. The port's pin lies off the
 routing tracks (DRT-0422 on every run).
 
 A fourth round (run S) on a copy of run P's filled database, with the scripts
