@@ -340,8 +340,8 @@ check, which read them at SS and FF only.
      - 33.3 ps at SS, 17.7 ps at FF
 
 Inside the block the top's tree drives each tile's clock pin, and each tile
-has its own tree of about 170 to 216 ps at SS behind one entry buffer (run
-E). The top's trunk gives every tile clock pin the same nine BUFx12 stages
+has its own tree of about 212 to 248 ps at SS behind one entry buffer (run
+E, with its extracted wires). The top's trunk gives every tile clock pin the same nine BUFx12 stages
 (the specification, Clock trees), and the closing stages balance it again on
 the extracted wires. In run O the routed trunk reached the six tiles of the
 upper-left quarter about 60 ps before the other ten; in run P, after three
