@@ -229,12 +229,12 @@ foreach pin $pins {
 
 # Delay each tile pin under its margin by a chain of buffers beside the pin
 foreach item $tile_pins {
-  lassign $item pin count
+  lassign $item pin chain
   set cell [get_cells -of_objects $pin]
   set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
   set box [$iterm getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  for {set index 0} {$index < $count} {incr index} {
+  for {set index 0} {$index < $chain} {incr index} {
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
       -buffer_name pin_hold_$delayed -net_name pin_hold_net_$delayed
     incr delayed
