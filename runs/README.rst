@@ -221,6 +221,40 @@ leave out taps unless stated.
      - 0 (router, 5 iterations of the ECO routing)
      - 602.64 x 301.32 um L, 59,913 top cells
      - mothwort_eq_route_P.rst, mothwort_eq_signoff_P.txt, flat_timing_P.txt
+   * - Top, run P against the corrected tile views
+     - e4b7636
+     - run P's database, ``signoff run --only timing`` with the tile views
+       written with their extracted wires
+     - +11.4 (sign-off)
+     - 0 (sign-off)
+     - -2.9 (sign-off, FF, the scan link into ``u_tile_8``); slew 324.8 ps
+       at ``u_tile_5/win_data[45]`` against 320
+     - not run
+     - not run
+     - as run P
+     - tile_views_wires.rst
+   * - Top, run Q, ``make signoff`` from a clean checkout
+     - e4b7636
+     - both levels rebuilt from a fresh clone of 40f5a42 (tile views with
+       their wires), sign-off and own checks
+     - +13.5 (sign-off), +11.6 (flat)
+     - 0 (sign-off)
+     - +3.0 (sign-off, FF), +3.0 (flat, FF)
+     - 0
+     - 0 (router), DRC clean
+     - 602.64 x 301.32 um L, 60,237 top cells
+     - mothwort_eq_clean_Q.rst, mothwort_eq_signoff_Q.txt
+   * - Top, run S (stopped)
+     - e4b7636
+     - run P's filled database, a fourth port ECO round (corrected views,
+       fill after routing)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 4 (router), then DRT-0206 on ``clk``
+     - as run P
+     - mothwort_eq_route_P.rst
 
 The top's clock trunk and runs M and N through the tree and global routing
 are in mothwort_eq_trunk.rst (with mothwort_eq_trunk_M.txt and
