@@ -1,12 +1,21 @@
 Mothwort-EQ 1.0
 ===============
 
-Version 1.0 is the frozen RTL with both levels signed off: the equalizer tile
-(tile run E) and the top (run P, run O's layout through the closing ECO
-stages). Both read SIGNOFF PASS from ``signoff run`` in full. Its figures come
-from the files of commit 8be5761, with the design's own checks of the
-records named below. ``make signoff`` has not run from end to end on the top
-(see Sign-off).
+Version 1.0 is the frozen RTL with both levels signed off from one
+``make -k -j 2 signoff JOBS=8`` on a fresh clone of commit 40f5a42 (run Q,
+the run record "Both levels from a clean checkout (run Q)"): the tile reads
+SIGNOFF PASS (27 checks, byte for byte tile run E) and the top SIGNOFF PASS
+(29 checks: setup +13.5 ps at SS, hold +3.0 ps at FF, port skew 23.5 ps,
+clock slew 38.3 ps, static drop 1.85%, DRC, LVS and routing clean), and the
+design's own checks pass on it (flat timing, workload power 212.3 mW with
+idle 4.35% and partial 28.10%, scan shift, four-state, SLVT share 1.28%).
+``signoff run --release`` and ``make handoff`` have not been run on run Q.
+
+The rest of this note describes run P, the release candidate before run Q.
+Run P was built and signed off against tile timing views written without
+the tile's wires; against the corrected views it misses hold by 2.9 ps and
+the slew limit by 4.8 ps (the run record "Tile timing views without their
+wires"), so run P is not signed off.
 
 Sign-off
 --------
