@@ -67,7 +67,7 @@ session() {
   env "$@" timeout "$time_limit" $tool -no_init -no_splash -threads "$HANDOFF_THREADS" -exit \
     "$root/scripts/handoff.tcl" > "$logs/$name.log" 2>&1 \
     || fail "$name, see $logs/$name.log"
-  grep -E "^(Linked|Wrote) " "$logs/$name.log" | sed 's/^/  /'
+  grep -E "^(Linked|Wrote|Drew) " "$logs/$name.log" | sed 's/^/  /'
 }
 
 # Merge the tile's layout into the top's

@@ -139,6 +139,10 @@ if {$step eq "model"} {
   set lib $::env(HANDOFF_LIB)
   write_timing_model -library_name [file rootname [file tail $lib]] $lib
   puts "Wrote $lib at $corner"
+
+  # Draw the output tables again from flat timing of the routed layout
+  source [file join [file dirname [info script]] handoff_outputs.tcl]
+  handoff_characterize_outputs $lib $::env(HANDOFF_OUT)/mothwort_eq.spef
   exit 0
 }
 
