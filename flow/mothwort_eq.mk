@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-hold eco-all
+.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-hold eco-outputs eco-all
 
 synth floorplan place cts grt route finish:
 	$(TOP_MAKE) $@
@@ -68,10 +68,22 @@ eco-hold:
 	  RUN_LOG_NAME_STEM=6_0_eco_hold TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(TOP_MAKE) do-6_report do-gds
 
+# Swap to SLVT the drivers of output ports whose transition at the pin is
+# over TOP_ECO_OUTPUT_SLEW ps at SS with the constraints' loads, without
+# moving a wire, then make the final report and the GDS again
+TOP_ECO_OUTPUT_SLEW ?= 280
+TOP_ECO_OUTPUT_HOLD_MARGIN ?= 20
+eco-outputs:
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_outputs.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_outputs TOP_ECO_OUTPUT_SLEW=$(TOP_ECO_OUTPUT_SLEW) \
+	  TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN)
+	$(TOP_MAKE) do-6_report do-gds
+
 # The closing stages on the filled database, once: the setup ECO, the port
 # and clock ECO with its routing, the setup ECO again on the new extraction,
 # and the hold ECO for what that extraction moved (run P: hold -1.4 ps on one
-# scan input of the top, after the port and clock ECO split a leaf net).
+# scan input of the top, after the port and clock ECO split a leaf net),
+# and last the output slew ECO (run Q: 331.1 ps at soft_data[484] at SS).
 # The stamp keeps a later make from running them on their own result.
 eco-all: $(TOP_RESULTS)/6_eco.done
 
@@ -80,4 +92,5 @@ $(TOP_RESULTS)/6_eco.done:
 	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-ports
 	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco
 	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-hold
+	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-outputs
 	touch $@
