@@ -111,7 +111,8 @@ views: tile-final
 	$(MAKE) -f flow/eq_tile.mk views TILE_VIEW_SOURCE=6_final NUM_CORES=$(TILE_CORES)
 
 # Top to GDS on the routed tile's views, then the closing ECO stages on its
-# filled database (setup, port and clock with routing, setup again, hold).
+# filled database (setup, port and clock with routing, setup again, hold,
+# output slew).
 # Global routing and what comes before it run on TOP_CORES threads, detailed
 # routing and what follows on TOP_ROUTE_CORES, as top runs O and P did.
 top-final: views

@@ -858,6 +858,14 @@ closing stages on the filled database, once (a stamp file keeps a later
    hold slack most, with setup kept at 10 ps, is swapped. A second round of
    step 2 on run P stopped in detailed routing on the ``clk`` net
    (DRT-0206), so the flow does not route twice.
+5. The output slew ECO, without routing: the driver of every output port
+   whose transition at SS exceeds 280 ps with the constraints' loads is
+   swapped to its SLVT twin, where output hold at FF keeps 20 ps. The
+   constraints put no slew limit on the ports, while the cells that the chip
+   puts behind them take at most 320 ps. The ``soft_data`` drivers sit
+   beside the tiles, up to 160 um of wire from the notch. In run T (run Q
+   through this stage) 13 ``soft_data`` drivers were swapped, and the worst
+   transition at a pin went from 331.1 to 312.4 ps.
 
 In run P (run O's database through these stages) the port and clock ECO
 added three delay stages in front of the upper-left quarter and swapped eight
