@@ -244,6 +244,18 @@ leave out taps unless stated.
      - 0 (router), DRC clean
      - 602.64 x 301.32 um L, 60,237 top cells
      - mothwort_eq_clean_Q.rst, mothwort_eq_signoff_Q.txt
+   * - Top, run T, output slew ECO on run Q
+     - e4b7636
+     - a copy of run Q's results through the output slew ECO (13
+       ``soft_data`` drivers to SLVT, no wire moved), sign-off, own checks
+       and ``make handoff``
+     - +13.5 (sign-off), +11.6 (flat)
+     - 0 (sign-off)
+     - +3.0 (sign-off, FF), +3.0 (flat, FF)
+     - 0
+     - 0 (router, run Q's wires), DRC clean
+     - 602.64 x 301.32 um L, 60,237 top cells
+     - mothwort_eq_outputs_T.rst, mothwort_eq_signoff_T.txt, handoff_T.rst
    * - Top, run S (stopped)
      - e4b7636
      - run P's filled database, a fourth port ECO round (corrected views,
@@ -264,17 +276,22 @@ to its ECO and sign-off in mothwort_eq_route_O.rst and
 mothwort_eq_signoff_O.txt, run P (run O through the closing ECO stages) in
 mothwort_eq_route_P.rst and mothwort_eq_signoff_P.txt, the release runs
 in eq_tile_release.txt and mothwort_eq_release.txt, the tile rebuilt from a clean checkout in
-eq_tile_clean.txt, and the read-back of the hand-off views in
-handoff_check.txt.
+eq_tile_clean.txt, both levels from a clean checkout in
+mothwort_eq_clean_Q.rst and mothwort_eq_signoff_Q.txt, the output slew ECO
+and the sign-off of run T in mothwort_eq_outputs_T.rst and
+mothwort_eq_signoff_T.txt, and the read-back of the hand-off views in
+handoff_check.txt (run L) and handoff_T.rst (runs Q and T).
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
 (eq_tile_*.txt), the top's floorplan and placement (mothwort_eq_*.rst), and
 the CI checks seen failing on damaged inputs (ci_checks.txt).
 
-Pictures: the placed top (mothwort_eq_placed.png), the routed top of run P
-with its tiles drawn as boxes (mothwort_eq_routed.png, ``make pictures``),
-the routed tops of runs O, N and L (mothwort_eq_routed_O.png, mothwort_eq_routed_N.png,
+Pictures: the placed top (mothwort_eq_placed.png), the routed top of run T
+with its tiles drawn as boxes (mothwort_eq_routed.png, ``make pictures``; run
+Q's draws the same, since run T moved no wire),
+the routed tops of runs P, O, N and L (mothwort_eq_routed_P.png,
+mothwort_eq_routed_O.png, mothwort_eq_routed_N.png,
 mothwort_eq_routed_L.png), the tile's
 cells (eq_tile_placed.png) and the routed tile (eq_tile_routed.png).
 
