@@ -8,12 +8,13 @@ and time it from its Liberty models or flat from its netlists. The behaviour
 at the ports is given in the interface specification, and the plan of the
 block in the specification.
 
-Every figure below names the run that made it. Run P is the last routed top
-(run O's layout through the closing ECO stages, SIGNOFF PASS) and run E the
-routed tile inside it (rebuilt byte for byte from a clean checkout, SIGNOFF
-PASS). The design's own checks that still miss on run P are listed under
-Open items. Sections that still quote runs L, N or D say so; their
-views were read back on those runs.
+Every figure below names the run that made it. Run T is the released top:
+run Q, which ``make signoff`` built from a clean checkout, through the
+output slew ECO, the last of the closing stages (13 output drivers swapped
+to their SLVT twins, no wire moved). Run E is the routed tile inside it
+(rebuilt byte for byte in run Q). The views were built and read back on run
+T. Sections that still quote runs L, N or D say so; the layout that they
+describe (outline, pins, grid) has not changed since.
 
 Outline and notch
 -----------------
@@ -45,7 +46,8 @@ odd bits on M6, and horizontal edges carry them on M5. Each pin is a stub
 on the same layer.
 
 The table is written by ``scripts/pin_table.py`` from the abstract of run L,
-so do not edit it by hand. After the views are rebuilt, you write it again
+so do not edit it by hand; ``--check`` finds it unchanged against run T's
+abstract. After the views are rebuilt, you write it again
 with ``python3 scripts/pin_table.py build/handoff/mothwort_eq.lef
 doc/integration.rst``, and ``--check`` tells you whether it still matches.
 Positions are the pin centres along the edge.
@@ -275,11 +277,11 @@ beyond what the chip's budget keeps outside the block.
      - Run
    * - Top grid, from the M9 points
      - 2.0%
-     - ``VSS`` 1.95% (13.6 mV), ``VDD`` 1.53% (10.7 mV), worst over the
-       top's own logic in the west slots (4.8, 62.6 um and 20.4, 75.3 um);
+     - ``VSS`` 1.85% (13.0 mV), ``VDD`` 1.51% (10.6 mV), worst over the
+       top's own logic in the west slots (3.9, 63.2 um and 30.1, 74.3 um);
        run N, with the top's M5 straps at twice the pitch, read 2.47% and
        2.23%
-     - run P (run O alike)
+     - run T sign-off (run Q alike)
    * - Tile, from the M5 points under the top's M6 straps
      - 1.0%
      - 0.43% (3.03 mV)
@@ -302,58 +304,49 @@ whole insertion delay inside their arcs, without the driver, so an input of a
 model needs its data some hundreds of picoseconds after the clock edge at the
 pin (see Views).
 
-The figures of runs L and N are given below. Run N's come from its hand-off
-check, which read them at SS and FF only.
+The figures of run T are given below: the models' clock tree paths and the
+slew at the pins from its hand-off check, which reads SS and FF only, and the
+mean arrivals from its sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Source
-     - Run L, SS / TT / FF
-     - Run N, SS / FF
+     - Run T, SS / TT / FF
    * - ``clk`` arrival at every register, tiles included, earliest to latest
        (clock tree path of the models, no driver)
      - models
-     - 581.8 to 839.5 / 452.5 to 688.9 / 373.3 to 602.2 ps
-     - 591.0 to 728.3 / 382.6 to 472.1 ps
+     - 626.8 to 718.2 / not read / 394.7 to 461.0 ps
    * - ``clk`` mean arrival at the top's registers, BUFx4 driver (the
        budgets' reference)
      - sign-off
-     - 695.1 / 537.1 / 448.1 ps
-     - 650.7 / 413.1 ps
-   * - ``reg_clk`` arrival at every register, earliest to latest
-     - models
-     - 115.5 to 126.3 / 86.3 to 94.3 / 69.9 to 76.3 ps
-     - not read
+     - 669.8 / 515.0 / 425.5 ps
    * - ``reg_clk`` mean arrival at the registers, BUFx4 driver
      - sign-off
-     - 135.5 / 100.1 / 80.0 ps
-     - 139.8 / 83.0 ps
+     - 135.3 / 100.0 / 79.9 ps
    * - Slew at the ``clk`` pin, BUFx4 driver
      - hand-off check
-     - 39.5 ps at SS, 21.1 ps at FF
-     - 14.1 ps at SS, 7.2 ps at FF
+     - 14.0 ps at SS, 7.2 ps at FF
    * - Slew at the ``reg_clk`` pin, BUFx4 driver
      - hand-off check
-     - 25.4 ps at SS, 13.6 ps at FF
-     - 33.3 ps at SS, 17.7 ps at FF
+     - 25.6 ps at SS, 13.7 ps at FF
 
 Inside the block the top's tree drives each tile's clock pin, and each tile
 has its own tree of about 212 to 248 ps at SS behind one entry buffer (run
 E, with its extracted wires). The top's trunk gives every tile clock pin the same nine BUFx12 stages
 (the specification, Clock trees), and the closing stages balance it again on
 the extracted wires. In run O the routed trunk reached the six tiles of the
-upper-left quarter about 60 ps before the other ten; in run P, after three
-delay stages in front of that quarter and eight SLVT trunk buffers, the mean
-register arrivals of the 16 tiles and of the top's registers lie within
-23.0 ps of each other at SS and 18.5 ps at FF. Flat timing finds the port
-registers within 18.2 ps of the mean at SS (run O: 55.9 ps); the sign-off's
-port skew check, which sees the top's registers only, reads 24.6 ps at SS,
-18.7 ps at TT and 16.2 ps at FF, and the mean arrival at the top's
-registers (the budgets' reference, BUFx4 driver) is 663.4, 514.4 and
-428.5 ps at SS, TT and FF for ``clk`` and 133.4, 98.7 and 79.0 ps for
-``reg_clk`` (run P).
+upper-left quarter about 60 ps before the other ten, and run Q's did the
+same; run Q's port and clock ECO put three delay stages in front of that
+quarter and swapped eleven trunk buffers to SLVT, which took the spread of
+the groups' mean register arrivals (upper-left, upper-middle and lower
+tiles, and the top's registers) from 82.7 to 10.4 ps late at SS and from
+58.6 to 25.6 ps early at FF, as the closing stage estimated them before
+routing. On run T flat timing finds the port registers within 20.6 ps of the
+mean of all 29,680 registers at SS, and the sign-off's port skew check,
+which sees the top's registers only, reads 23.5 ps at SS, 17.0 ps at TT and
+15.8 ps at FF.
 
 Port timing
 -----------
@@ -417,10 +410,12 @@ that arrival.
 In scan shift every input has 4 ns each way and every output 10 fF. In
 functional timing ``scan_mode`` and ``scan_en`` are held at 0.
 
-Run P meets these budgets in both modes at SS, TT and FF on the tile views:
-worst setup +11.4 ps (functional, SS), worst hold +0.9 ps (FF), output hold
-on ``soft_data`` +30.9 ps (FF), and the port registers within 24.6 ps of the
-mean arrival (sign-off of run P).
+Run T meets these budgets in both modes at SS, TT and FF on the tile views:
+worst setup +13.5 ps (functional, SS), worst hold +3.0 ps (FF), worst output
+setup +124.9 ps (``soft_data``, SS), worst output hold +46.5 ps
+(``reg_rdata``, FF), and the port registers within 23.5 ps of the mean
+arrival (sign-off of run T). Flat timing of both netlists gives setup
++11.6 ps at SS and hold +3.0 ps at FF.
 
 Reset
 -----
@@ -474,8 +469,9 @@ output, so each flop inverts the bit it passes on.
      - true
 
 Each tile contributes one chain of 1,533 flops (run D), and each ``clk``
-chain holds 643 or 644 of the top's own flops (run L, traced in the final
-netlist and shifted in simulation). To shift, you set ``scan_mode`` and ``scan_en`` to 1,
+chain holds 643 or 644 of the top's own flops (runs L and T, traced in the
+final netlist and shifted in simulation: 29,676 flops on ``clk`` and 120 on
+``reg_clk`` in run T). To shift, you set ``scan_mode`` and ``scan_en`` to 1,
 hold both resets released, and clock ``clk`` and ``reg_clk`` at 100 MHz
 (shift timing was closed at that rate). The ``clk`` chains and chain 8 may be
 shifted together or apart. For capture, ``scan_en`` goes to 0 with
@@ -491,8 +487,10 @@ Views
 ``make handoff`` builds the views from the routed databases of both levels
 into ``build/handoff`` and then reads them back (``make handoff-check``). The
 results folders default to the project's own, and ``TOP_RESULTS``,
-``TILE_RESULTS`` and ``HANDOFF_TILE_VIEWS`` name others. With 3 threads the
-build of run L took 11.5 minutes and the check 9.5 minutes.
+``TILE_RESULTS`` and ``HANDOFF_TILE_VIEWS`` name others. On run T, with 6
+threads (``HANDOFF_THREADS=6``), the build took 27 min 39 s, of which about
+five minutes a corner went into the models' output tables, and the check
+9 min 47 s.
 
 .. list-table::
    :header-rows: 1
@@ -538,21 +536,41 @@ from the flat netlists because the tile's own views leave out the slew of the
 top's clock at the tile pins. A model built on them came out 40 to 141 ps
 early on the soft outputs (run L, SS).
 
-Two limits of the models remain, both measured against flat timing in the
-hand-off check of run L:
+The output tables of each model are drawn again from flat timing
+(``scripts/handoff_outputs.tcl``). OpenSTA's ``write_timing_model`` takes
+each output's arrival with no load outside the block and draws the load
+table from the output buffer's own table, with the net's capacitance as the
+pin's; your tools add that capacitance to your load, which counts your load
+at the buffer, ahead of the wire. The ``soft_data`` buffers drive up to
+160 um of wire to the notch, and such a model was up to 12.5 ps early at FF
+on 5 fF (run Q, before the tables were drawn again). For each load on the
+model's axis (1.44 to 92.16 fF, or 5.76 to 368.64 fF behind the larger
+buffers) the script sets that load on every output,
+reads the output nets' parasitics again (OpenSTA keeps a net's reduced
+parasitics from its first delay calculation, so a later load alone would not
+reach the wire), and takes the late arrival and the transition at each pin.
+The output pins therefore carry a capacitance of 0, and the load axis of
+their tables is the load outside the block.
 
-- A model gives one clock-to-output delay for each output, the late one. It
-  overstates the earliest output change by up to 29.2 ps at SS and 16.8 ps at
-  FF (``soft_data``), so you time hold at your receiving registers with that
-  margin or from the netlists.
-- Its load tables hold the output buffer's delay, not the wire from the
-  buffer to the pin. At the 5 fF of the budget ``soft_data`` leaves up to
-  10.2 ps (SS) and 10.9 ps (FF) later flat than the model says, since the
-  soft output buffers of run L drive long wires to the notch. Every other
-  output agrees within 1.6 ps and every input within 0.01 ps.
+One limit of the models remains, measured against flat timing in the
+hand-off check of run T: a model gives one clock-to-output delay for each
+output, the late one. It overstates the earliest output change by up to
+30.5 ps at SS and 17.6 ps at FF (``soft_data``), and by up to 12.8 ps at SS
+and 6.0 ps at FF (``reg_rdata``), so you time hold at your receiving
+registers with that margin or from the netlists. Every late output agrees
+with flat timing within 1.7 ps (the model the later), and every input within
+0.01 ps.
+
+The transition at the ``soft_data`` pins is large, since the wire carries
+most of it: at SS with 5 fF the worst pin has 312.5 ps (``soft_data[484]``,
+after run T's output slew ECO; 331.1 ps before it), against the 320 ps that
+the kit's cells take at an input. With 10 fF, eleven pins exceed 320 ps
+(367.8 ps at worst). The transition tables of the models give each pin's
+figure at your load; keep the load of each ``soft_data`` pin within the
+5 fF of the budget.
 
 Port timing of the models, bare path delays from the clock edge at the pin
-(run L):
+(run T):
 
 .. list-table::
    :header-rows: 1
@@ -563,24 +581,24 @@ Port timing of the models, bare path delays from the clock edge at the pin
      - FF
    * - ``rx_data``
      - setup needed, after the ``clk`` edge
-     - -528.9 to -306.2 ps
-     - -342.4 to -202.8 ps
+     - -508.6 to -446.1 ps
+     - -338.8 to -311.7 ps
    * - ``rx_data``
      - hold needed, after the ``clk`` edge
-     - 360.5 to 570.6 ps
-     - 226.6 to 370.8 ps
+     - 491.2 to 549.3 ps
+     - 339.2 to 360.5 ps
    * - ``soft_data``
      - clock to output, late, 5 fF
-     - 763.2 to 1,162.6 ps
-     - 482.6 to 796.5 ps
+     - 809.7 to 1,116.5 ps
+     - 500.8 to 729.5 ps
    * - ``reg_wdata``
      - setup / hold needed, after the ``reg_clk`` edge
-     - -43.7 to -36.8 / 64.6 to 71.3 ps
-     - -32.0 to -27.8 / 47.5 to 51.5 ps
+     - -45.3 to -23.1 / 46.5 to 71.5 ps
+     - -34.2 to -21.5 / 32.4 to 51.5 ps
    * - ``reg_rdata``
      - clock to output, late, 10 fF
-     - 238.9 to 265.6 ps
-     - 132.0 to 145.2 ps
+     - 238.7 to 267.3 ps
+     - 134.5 to 146.3 ps
 
 A negative setup figure means that the data may arrive after the clock edge
 at the pin, because the block's registers see that edge later.
@@ -596,11 +614,15 @@ at SS and FF against both netlists flat, under the same bare constraints,
 within 3 ps, and the insertion delay of each model against the flat arrivals.
 It times both levels in both modes at SS and FF with the resolved constraints
 and with the project's own, and compares the worst slack of every path group.
-``build/handoff_check/summary.txt`` holds the result. On runs L, O and P
-the check fails on ``soft_data`` alone, for the wire given above (run P: up
-to 12.5 ps at FF), and the hand-off
-check record in ``runs/`` shows it failing on a damaged abstract and a
-damaged model.
+``build/handoff_check/summary.txt`` holds the result. On run T every
+comparison passes. On runs L, O, P and Q, whose models had the output
+tables of ``write_timing_model``, it failed on ``soft_data`` (run Q: up to
+12.5 ps at FF). Since the output tables are now drawn from flat timing at
+the axis loads, their comparison at 5 and 10 fF, between axis points, checks
+the drawing, the interpolation and the Liberty text rather than an
+independent model. The hand-off check records in ``runs/`` show the check
+failing on a damaged abstract, a damaged input arc (run L) and a damaged
+output table (run T).
 
 Power
 -----
@@ -631,53 +653,68 @@ on ``rx_data`` (Gaussian, 4 codes rms per component) with ``rx_valid`` low.
      - 4,146
      - 20 idle cycles, eight slots from cycle 20, each a packet with a new
        channel (8 packets), 30 idle cycles
-     - 212.18
+     - 212.35
      -
    * - ``partial``
      - 4,146
      - as full load, with packets in slots 0 and 4 only (2 packets, one
        slot in four), and four register reads from cycle 2,680, 90 cycles
        apart
-     - 59.60
-     - 28.09% (limit 40%)
+     - 59.66
+     - 28.10% (limit 40%)
    * - ``idle``
      - 2,000
      - no packet, noise with ``rx_valid`` low, stray valid beats at cycles
        300 to 302, 700 and 1,000, an ``rx_start`` without ``rx_valid`` at 900,
        and six register reads
-     - 9.22
-     - 4.34% (limit 15%)
+     - 9.24
+     - 4.35% (limit 15%)
 
-The figures are those of run P with run E's tiles (run O gave 211.45 mW,
-28.07% and 4.31%). The tiles draw 181.00 mW of the full load. Every driver of
-both levels has its parasitics (run O's count of 4,881 partly annotated
-drivers came from reading the tiles' parasitics before the top's). The
-sign-off's own power figure is 207.7 mW. Fill, tap cells and the grid draw nothing in these figures,
-and the zero-delay simulation counts no glitches. The workload power record
+The figures are those of run T with run E's tiles (``make power``; run Q
+gave the same to 0.01 mW, run P 212.18 mW, 28.09% and 4.34%). The tiles
+draw 181.00 mW of the full load, the clock network 31.97 mW. Every driver of
+both levels has its parasitics, and 99.86% of the pins take their activity
+from the simulation (the rest, 2,246 pins of the clock network, from the
+clock). The sign-off's own power figure is 207.9 mW (run T). Fill, tap cells
+and the grid draw nothing in these figures, and the zero-delay simulation
+counts no glitches. The workload power record
 in ``runs/`` gives the method and what it leaves out.
 
 Open items
 ----------
 
-Run P passes sign-off at both levels. The design's own checks below still
-miss; each stands in the sign-off's list of open items as a row of the
-project's own.
+Run T passes sign-off at both levels, and the sign-off's list of open items
+is empty; ``signoff run --release`` passes at both levels (run T, and
+run Q's tile). What you should still know:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run P)
+     - Figure (run T)
      - What it means for you
-   * - Flat timing
-     - hold -6.2 ps at FF on one endpoint, the scan link from ``scan_in[4]``
-       into ``u_tile_8``, where the tile's view reads +23 ps; every other
-       flat figure passes (setup +10.4 ps, hold +12.1 ps at SS, port skew
-       -18.2 ps, hold inside the tiles +10.3 ps at FF)
-     - in the functional mode ``scan_en`` is low and the scan input is not
-       taken; in scan shift the inputs have 4 ns of budget. Hold
-       ``scan_in[4]`` stable for 6.2 ps past the mean clock arrival at FF if
-       your own timing checks that path
-   * - Timing models
-     - the late clock to output of ``soft_data`` is up to 12.5 ps earlier in the model than in flat timing at FF (10.2 ps at SS), run P's read-back
-     - add that much to the model's ``soft_data`` arcs
+   * - Early clock to output
+     - the models give the late clock to output for the early one too: the
+       earliest change of ``soft_data`` comes up to 30.5 ps (SS) and 17.6 ps
+       (FF) before the model says, of ``reg_rdata`` up to 12.8 and 6.0 ps
+     - time hold at the registers that receive these outputs with that
+       margin, or from the netlists
+   * - ``soft_data`` transition
+     - 312.5 ps at worst at SS with 5 fF (``soft_data[484]``); eleven pins
+       exceed 320 ps with 10 fF
+     - keep each ``soft_data`` load within the budget's 5 fF; the models'
+       transition tables give the figure at your load
+   * - Parasitics
+     - one RC corner: the kit's extraction rules hold one, so each SPEF
+       serves SS, TT and FF
+     - read the same SPEF at every corner
+   * - Scan capture
+     - shift is simulated through every chain; capture is not
+     - your test flow simulates capture
+   * - Rebuild
+     - run T is run Q's database through the output slew ECO stage, run on
+       a copy of run Q's results; ``make signoff`` at the release commit,
+       which would repeat run Q and then that stage, has not been run end
+       to end
+     - rebuild with ``make -k -j 2 signoff JOBS=8`` (about six hours) if you
+       need the databases from the committed files alone

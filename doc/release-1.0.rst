@@ -1,21 +1,15 @@
 Mothwort-EQ 1.0
 ===============
 
-Version 1.0 is the frozen RTL with both levels signed off from one
-``make -k -j 2 signoff JOBS=8`` on a fresh clone of commit 40f5a42 (run Q,
-the run record "Both levels from a clean checkout (run Q)"): the tile reads
-SIGNOFF PASS (27 checks, byte for byte tile run E) and the top SIGNOFF PASS
-(29 checks: setup +13.5 ps at SS, hold +3.0 ps at FF, port skew 23.5 ps,
-clock slew 38.3 ps, static drop 1.85%, DRC, LVS and routing clean), and the
-design's own checks pass on it (flat timing, workload power 212.3 mW with
-idle 4.35% and partial 28.10%, scan shift, four-state, SLVT share 1.28%).
-``signoff run --release`` and ``make handoff`` have not been run on run Q.
-
-The rest of this note describes run P, the release candidate before run Q.
-Run P was built and signed off against tile timing views written without
-the tile's wires; against the corrected views it misses hold by 2.9 ps and
-the slew limit by 4.8 ps (the run record "Tile timing views without their
-wires"), so run P is not signed off.
+Version 1.0 is the frozen RTL with both levels signed off. Its top is run T:
+the database that ``make -k -j 2 signoff JOBS=8`` built from a fresh clone
+of commit 40f5a42 (run Q, the run record "Both levels from a clean checkout
+(run Q)"), taken through one more closing stage, the output slew ECO of
+commit d9e573c (the run record "Output slew ECO on run Q (run T)"). Its tile
+is run E, which run Q rebuilt byte for byte. The figures below name their
+run. Run T's ECO stage, own checks and views ran with the files of commit
+d9e573c, its sign-off with those of commit 5e7a1fa (the same design and
+flow files, with the pending list emptied).
 
 Sign-off
 --------
@@ -28,42 +22,44 @@ Sign-off
      - Verdict
      - How it was built
    * - ``eq_tile``
-     - tile run E, rebuilt from a clean checkout
-     - SIGNOFF PASS, 27 checks; ``--release``: SIGNOFF PASS, 28 checks
-     - ``make views`` and ``make signoff-tile`` on a fresh clone of commit
-       5078e18 with an empty build folder; the result equals run E byte for
-       byte
+     - tile run E, rebuilt in run Q
+     - SIGNOFF PASS, 27 checks (run Q); ``--release``: SIGNOFF PASS, 28
+       checks, the lock compared
+     - ``make signoff`` on a fresh clone of commit 40f5a42 with an empty
+       build folder; the DEF and netlist equal run E's byte for byte
    * - ``mothwort_eq``
-     - top run P
-     - SIGNOFF PASS, 29 checks; ``--release``: SIGNOFF PASS, 30 checks
-     - the committed flow run stage by stage to run O's filled database
-       (commit 6c900ed, then the setup ECO of commit f69209c), then the port
-       and clock ECO with routing, the setup ECO and the hold ECO (scripts
-       of commits 3cc9d4e and 8be5761, the port and clock ECO in an earlier
-       state of its script); ``signoff run`` in full with ``--record``
+     - top run T
+     - SIGNOFF PASS, 29 checks with the lock (``--record``);
+       ``--release``: SIGNOFF PASS, 30 checks
+     - run Q's results (``make signoff`` as above), then ``make -f
+       flow/mothwort_eq.mk eco-outputs`` on a copy of them: 13 ``soft_data``
+       drivers swapped to their SLVT twins, no wire moved
 
-``make signoff`` has not run from end to end. Its tile part has; the top was
-built with the same stage commands, with 12 threads for detailed routing
-where ``make`` pins 8, and its port and clock ECO ran with an earlier state
-of the script than the one committed, so a rebuild will not repeat run P
-exactly (the run record of run P).
+Run Q itself read SIGNOFF PASS at the top (29 checks). ``make signoff`` at
+the release commit puts the output slew ECO after run Q's closing stages; it
+has not been run end to end at that commit, so the release's top database
+was made by running that one stage on run Q's copy.
 
 The tile's figures: setup +40.6 ps at SS, hold +9.8 ps at worst (TT), static
 drop 0.43%, 23,938 synthesized cells on 88.56 by 64.80 um.
 
-The top's figures (run P): setup +11.4 ps at SS, hold +0.9 ps at FF, in both
-modes at SS, TT and FF; port skew 24.6 ps at SS against 50 ps; clock slew
-27.6 ps at worst against 60 ps; static drop 1.95% (VSS) and 1.53% (VDD)
-against 2.0%; no pin over the slew or capacitance limits and every output
-port buffered; DRC clean on the deck's 379 sampled windows, LVS and routing
-clean; every register of the netlist proved against the RTL; 447,689 placed
-cells with the tiles.
+The top's figures (run T): setup +13.5 ps at SS and hold +3.0 ps at FF, in
+both modes at SS, TT and FF; output setup +124.9 ps and output hold
++46.5 ps; port skew 23.5 ps at SS against 50 ps; clock slew 38.3 ps against
+60 ps; static drop 1.85% (VSS) and 1.51% (VDD) against 2.0%; no pin over
+the slew or capacitance limits (worst 314.2 ps at ``u_tile_5/win_data[49]``
+at SS, against 320 ps) and every output port buffered; 312.4 ps at worst at
+an output pin with the budget's load; DRC clean on the deck's sampled
+windows, LVS and routing clean; coverage 99.6% of lines and 99.7% of
+branches; mutants 30 of 30 and 19 of 20, the survivor proved equivalent;
+flat timing of both netlists setup +11.6 ps at SS and hold +3.0 ps at FF;
+448,013 placed cells with the tiles.
 
 Power
 -----
 
-At TT on the extracted final netlists, with the three testbench workloads of
-the integration notes (Power):
+At TT on the extracted final netlists of run T, with the three testbench
+workloads of the integration notes (Power), ``make power``:
 
 .. list-table::
    :header-rows: 1
@@ -74,20 +70,20 @@ the integration notes (Power):
      - Ratio to full load
    * - Full load (eight packets)
      - 4,146
-     - 212.18, of which 181.00 in the tiles
+     - 212.35, of which 181.00 in the tiles
      -
    * - Partial load (one slot in four)
      - 4,146
-     - 59.60
-     - 28.09% (limit 40%)
+     - 59.66
+     - 28.10% (limit 40%)
    * - Idle (clock running, ``rx_valid`` low)
      - 2,000
-     - 9.22
-     - 4.34% (limit 15%)
+     - 9.24
+     - 4.35% (limit 15%)
 
-Sign-off's own power figure for the full-load run is 207.7 mW. The SLVT
-share is 1.43% (limit 32%). Every driver of both levels has its parasitics
-in the power run (``make power`` on run P, PASS).
+Sign-off's own power figure for the full-load run is 207.9 mW. The SLVT
+share is 1.29% (limit 32%, 5,768 of 448,013 cells). Every driver of both
+levels has its parasitics in the power run.
 
 Views
 -----
@@ -96,24 +92,29 @@ Views
 the merged GDS of the top with its 16 tile instances, the top's LEF abstract
 (the L outline, the notch obstructed on every layer), Liberty models of the
 top at SS, TT and FF (each from a session of its own, without a driving cell
-on the clock port), the final netlists of both levels with scan, SPEF of both
-levels at each corner, and the SDC of each mode. ``make handoff-check``
-reads them back against the layout and flat timing. On run P the read-back passes on the abstract's outline, pins and layers, the GDS's cells, labels and tiles, the constraints and every input, and fails on one group of outputs: the models give the late clock to output of ``soft_data`` up to 12.5 ps earlier than flat timing at FF (10.2 ps at SS), against the check's 3 ps. Add that much to those arcs.
+on the clock port, with the output tables drawn again from flat timing at
+each load), the final netlists of both levels with scan, SPEF of both levels
+(one RC corner, which serves SS, TT and FF), and the SDC of each mode at each
+corner. On run T it took 27 min 39 s at 6 threads, and its read-back passes
+every comparison (9 min 47 s): the abstract's outline, pins and layers, the
+GDS's cells, labels and tiles, the constraints, every input within 0.01 ps
+and every late output within 1.7 ps of flat timing at SS and FF. The models
+give the late clock to output for the early one too: the earliest change of
+``soft_data`` comes up to 30.5 ps (SS) and 17.6 ps (FF) before the model
+says.
 
 Open items
 ----------
 
-Each stands in ``signoff/pending`` with its figure and cause, as a row of the
-project's own checks; no sign-off check is open.
+``signoff/pending`` is empty: no check of the sign-off and none of the
+project's own is open. ``signoff run --release`` passes at both levels:
+30 checks at the top (run T), 28 at the tile (run Q's tile), each with the
+lock compared (the sign-off lines of run T among the run records).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure (run P)
-   * - Flat timing
-     - hold -6.2 ps at FF on the scan link from ``scan_in[4]`` into
-       ``u_tile_8`` (the tile's view reads +23 ps); every other flat figure
-       passes
-   * - Timing models
-     - the models' ``soft_data`` clock to output up to 12.5 ps early (hand-off read-back)
+What a user of the block should still know, with its figure (run T), is in
+the integration notes (Open items): the early clock to output of the models
+above; the ``soft_data`` transition of 312.5 ps at worst with 5 fF at SS,
+7.5 ps under the kit's 320 ps, which a larger load exceeds; one RC corner
+for all three process corners; scan capture not simulated; and the release's
+top made by one stage on run Q's copy rather than by ``make signoff`` at the
+release commit.

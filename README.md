@@ -10,7 +10,7 @@ block is 16 hardened tiles (`eq_tile`) under a top (`mothwort_eq`) in ASAP7,
 with an L-shaped outline that leaves the upper-right quarter to the FEC
 decoder.
 
-![Top level routed, run P, with its 16 tiles](runs/mothwort_eq_routed.png)
+![Top level routed, run T, with its 16 tiles drawn as boxes](runs/mothwort_eq_routed.png)
 
 The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -20,45 +20,61 @@ of version 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst).
 
 ## Status
 
-`make signoff` has run from a clean checkout for both levels: one
-`make -k -j 2 signoff JOBS=8` on a fresh clone of commit 40f5a42 with an
-empty build folder (run Q, about 5.5 hours on this machine,
-runs/mothwort_eq_clean_Q.rst) rebuilt the tile and the top from synthesis to
-GDS, ran `signoff` at each level and then the design's own checks.
+Version 1.0 is signed off at both levels. Its top is run T: run Q's database
+through the output slew ECO.
 
-- Tile: **SIGNOFF PASS**, 27 checks; its DEF and netlist are byte for byte
-  those of tile run E.
-- Top (run Q): **SIGNOFF PASS**, 29 checks: setup +13.5 ps at SS, hold
-  +3.0 ps at FF, port skew 23.5 ps, clock slew 38.3 ps, static drop 1.85%,
-  DRC, LVS and routing clean (runs/mothwort_eq_signoff_Q.txt).
-- Own checks on run Q, all PASS: flat timing (setup +11.6 ps, hold +10.9 ps
-  at SS and +3.0 ps at FF, port skew -20.6 ps), workload power (212.3 mW;
+- Run Q: `make -k -j 2 signoff JOBS=8` on a fresh clone of commit 40f5a42
+  with an empty build folder (about 5.5 hours, runs/mothwort_eq_clean_Q.rst)
+  rebuilt the tile and the top from synthesis to GDS, ran `signoff` at each
+  level (tile SIGNOFF PASS, 27 checks, byte for byte tile run E; top SIGNOFF
+  PASS, 29 checks) and then the design's own checks, all PASS.
+- Run T: run Q's top had four `soft_data` pins over the 320 ps that the
+  kit's cells take at an input (331.1 ps at SS with the budget's 5 fF),
+  since the constraints put no slew limit on the ports. The output slew ECO
+  (`make -f flow/mothwort_eq.mk eco-outputs`, the last closing stage since
+  commit d9e573c) swapped 13 `soft_data` drivers to their SLVT twins on a
+  copy of run Q's results, without moving a wire: 312.4 ps at worst
+  (runs/mothwort_eq_outputs_T.rst).
+- Top, run T: `signoff run` with `--record`, SIGNOFF PASS, 29 checks with
+  the lock compared: setup +13.5 ps at SS, hold +3.0 ps at FF, port skew
+  23.5 ps, clock slew 38.3 ps, static drop 1.85%, DRC, LVS and routing
+  clean (runs/mothwort_eq_signoff_T.txt). `signoff run --release` against
+  that record: SIGNOFF PASS, 30 checks.
+- Tile: `signoff run --release` SIGNOFF PASS, 28 checks, the lock compared
+  (run E's layout as rebuilt in run Q).
+- Own checks on run T, all PASS: flat timing (setup +11.6 ps, hold +10.9 ps
+  at SS and +3.0 ps at FF, port skew -20.6 ps), workload power (212.35 mW;
   idle 4.35%, partial 28.10%), scan shift of every chain, four-state after
-  reset, SLVT share 1.28%.
-- Not run on run Q: `signoff run --release`, `make handoff` and its
-  read-back (last run on run P, where it failed on the `soft_data` clock to
-  output, see signoff/pending), and a new layout picture (the picture above
-  is run P's).
+  reset, SLVT share 1.29%.
+- Hand-off: `make handoff` on run T built every view in 27 min 39 s and its
+  read-back passes every comparison; the models' output tables are now
+  drawn from flat timing of the extracted layout, which closed the
+  `soft_data` miss of runs L to Q (up to 12.5 ps at FF).
+- Open: nothing; `signoff/pending` is empty. The integration notes (Open
+  items) list what a user of the block should still know: the models' one
+  clock to output per pin (the earliest `soft_data` change up to 30.5 ps
+  before the model at SS), the `soft_data` transition (312.4 ps at worst
+  with 5 fF at SS), one RC corner, scan capture not simulated, and the
+  rebuild below.
+- Not run: `make signoff` end to end at the release commit. It would repeat
+  run Q and then apply the output slew ECO; run T applied that stage to a
+  copy of run Q's results instead. Run Q used the files of commit 40f5a42;
+  later commits changed the closing stages only by adding the output slew
+  ECO, an option that the build does not set (`TOP_ECO_REROUTE_NETS`), a
+  log message, and a slew swap in the setup ECO that finds nothing on run
+  Q's final database (not checked at the stage where it runs).
 
 Commit 40f5a42 is the first whose tile timing views carry the tile's
 extracted wires. Every earlier top run (L to P) was built and signed off
-against views written without any wire (the view script extracted the tile
-but never read the result back), which gave the tile's pins hold times about
-26 ps short and its clock tree path about 22 ps short at FF
-(runs/tile_views_wires.rst). That was the cause of the gap between flat
-timing and the views at the tile pins. Run P's SIGNOFF PASS rested on those
-views: read against the corrected views, run P misses hold by 2.9 ps on the
-scan link from `scan_in[4]` into `u_tile_8` (flat timing: -6.2 ps) and the
-slew limit by 4.8 ps at one window pin of `u_tile_5`. A fourth ECO round on
-run P (run S) stopped in detailed routing on the `clk` net, as the second
-and third had (runs/mothwort_eq_route_P.rst). Run P and its records stay as
-history; run Q replaces it.
+against views written without any wire (runs/tile_views_wires.rst); run P's
+SIGNOFF PASS rested on them, and against the corrected views run P misses
+hold by 2.9 ps and the slew limit by 4.8 ps. Run P and its records stay as
+history.
 
-The figures below come from run Q (files of commit 40f5a42) unless a row
-names another run. Later commits change records and documents, fix a log
-message of the port ECO, add an option that the build does not set
-(`TOP_ECO_REROUTE_NETS`), and let the setup ECO also swap drivers over the
-slew limit, which run Q's final database has none of.
+The figures below come from run T unless a row names another run: its ECO
+stage, own checks and views ran with the files of commit d9e573c, its
+sign-off with those of commit 5e7a1fa (the same design and flow files, with
+the pending list emptied).
 
 **RTL freeze** is declared at commit 18f25c0. The RTL has changed since only
 at the top, for the sign-off report lines quoted in commit d94139b (tile
@@ -69,30 +85,31 @@ bounding box of 602.64 by 301.32 um less its upper-right quarter, an L of
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_symbols_per_cycle`) | at least 16 | 16 | run Q sign-off, both levels |
-| Training latency (`bench_training_cycles`) | at most 40 | 35 | run Q sign-off |
-| Coverage, lines and branches | at least 90% | top 99.6% and 99.7%, tile 100% | top run P sign-off |
-| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (`shift_s` loading on every step but 9) is proved equivalent | top run P sign-off, `make proofs`; run Q: PASS with the same survivor |
+| Throughput (`bench_symbols_per_cycle`) | at least 16 | 16 | run T sign-off, both levels |
+| Training latency (`bench_training_cycles`) | at most 40 | 35 | run T sign-off |
+| Coverage, lines and branches | at least 90% | top 99.6% and 99.7%, tile 100% | run T sign-off, tile run Q |
+| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (`shift_s` loading on every step but 9) is proved equivalent | run T sign-off, `make proofs` |
 | Mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | tile sign-off, clean checkout |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` PASS, 28 checks (run E) | run Q; `--release` on run E, the same layout |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps, tile | slack at least 0 | +40.6 ps | tile sign-off, clean checkout |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks with the lock | run Q; `--release` on run Q's tile, sign-off configuration of commit b0228c3 (since then the pending list only lost the top's hand-off row) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps, tile | slack at least 0 | +40.6 ps | tile sign-off, run Q |
 | Hold, tile, SS, TT and FF | at least 0, plan 6 ps | +9.8 ps (TT), +10.1 ps (SS), +10.6 ps (FF) | tile sign-off, clean checkout |
 | Static IR drop, tile | at most 1.0% | 0.43% (VDD), 0.40% (VSS) | tile sign-off, clean checkout |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` not run | run Q |
-| Setup, top, SS, TT and FF, both modes | slack at least 0 | +13.5 ps (func, SS) | run Q sign-off |
-| Hold, top, SS, TT and FF, both modes | slack at least 0 | +3.0 ps (FF) | run Q sign-off |
-| Port skew, top | at most 50 ps | 23.5 ps; flat -20.6 ps at SS | run Q sign-off, flat timing |
-| Clock slew, top | at most 60 ps | 38.3 ps | run Q sign-off |
-| Static IR drop, top | at most 2.0% | 1.85% (worst rail) | run Q sign-off |
-| Top DRC, LVS, routing | clean | DRC, LVS and routing clean, router 0 violations | run Q sign-off |
-| Power at TT, full load | | 207.9 mW (sign-off), 212.3 mW (own workload run, of which 181.0 mW in the tiles) | run Q |
-| SLVT share | at most 32% | 1.28% | `make figures`, run Q |
-| Idle and partial-load power against full load | at most 15% and 40% | 4.35% and 28.10% | `make power`, run Q |
-| Scan shift, every chain | all chains shift | tile PASS; top 9 chains PASS | `make scan-shift`, run Q |
-| No control output unknown after reset | none | PASS on the RTL and on run Q's netlists | `make four-state`, run Q |
-| Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF | `make flat-timing`, run Q |
-| Placed cells | about 418,000 | 448,013 (16 x 24,236 + 60,237), no fill or taps | `make figures`, run Q |
-| Hand-off read-back | every comparison within 3 ps | 80 pass; `soft_data` clock to output up to 12.5 ps early at FF | `make handoff`, run P |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock; `--release` SIGNOFF PASS, 30 checks | run T |
+| Setup, top, SS, TT and FF, both modes | slack at least 0 | +13.5 ps (func, SS) | run T sign-off |
+| Hold, top, SS, TT and FF, both modes | slack at least 0 | +3.0 ps (FF) | run T sign-off |
+| Port skew, top | at most 50 ps | 23.5 ps; flat -20.6 ps at SS | run T sign-off, flat timing |
+| Clock slew, top | at most 60 ps | 38.3 ps | run T sign-off |
+| Static IR drop, top | at most 2.0% | 1.85% (VSS), 1.51% (VDD) | run T sign-off |
+| Top DRC, LVS, routing | clean | DRC, LVS and routing clean; run Q's router 0 violations, wires unchanged | run T sign-off |
+| Transition at the output pins, SS, budget loads | not in the specification; the kit's cells take 320 ps | 312.4 ps (`soft_data[484]`, 5 fF); run Q 331.1 ps | run T output slew ECO |
+| Power at TT, full load | | 207.9 mW (sign-off), 212.35 mW (own workload run, of which 181.00 mW in the tiles) | run T |
+| SLVT share | at most 32% | 1.29% | `make figures`, run T |
+| Idle and partial-load power against full load | at most 15% and 40% | 4.35% and 28.10% | `make power`, run T |
+| Scan shift, every chain | all chains shift | tile PASS; top 9 chains PASS | `make scan-shift`, run T |
+| No control output unknown after reset | none | PASS on the RTL and on run T's netlists | `make four-state`, run T |
+| Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF | `make flat-timing`, run T |
+| Placed cells | about 418,000 | 448,013 (16 x 24,236 + 60,237), no fill or taps | `make figures`, run T |
+| Hand-off read-back | every comparison within 3 ps | all pass: inputs within 0.01 ps, late outputs within 1.7 ps of flat timing | `make handoff`, run T |
 
 ## Tools
 
@@ -126,13 +143,14 @@ Thread counts are pinned in the Makefile (tile 6, top 8 to global routing
 and 12 from detailed routing), so that a rebuild repeats its result.
 
 `make handoff` builds the views that chip integration receives into
-`build/handoff` from the routed databases, and reads them back.
+`build/handoff` from the routed databases, and reads them back (about 40
+minutes at `HANDOFF_THREADS=6`).
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-final`, `make views` | the tile to GDS, and its abstract and timing views (one corner a session) |
-| `make top-final` | the top to GDS on the routed tile's views, then its closing stages once (`eco-all`: setup ECO, port and clock ECO with routing, setup ECO, hold ECO) |
+| `make top-final` | the top to GDS on the routed tile's views, then its closing stages once (`eco-all`: setup ECO, port and clock ECO with routing, setup ECO, hold ECO, output slew ECO) |
 | `make signoff-tile`, `make signoff-top` | `signoff run` at one level |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlists |
 | `make four-state` | four-state run after reset, on the RTL and the final netlists |
@@ -140,7 +158,7 @@ and 12 from detailed routing), so that a rebuild repeats its result.
 | `make flat-timing`, `make figures` | flat timing across the hierarchy; SLVT share, utilization and port skew |
 | `make handoff`, `make handoff-check` | views for chip integration, and their read-back against the layout |
 | `make -f flow/eq_tile.mk <stage>`, `make -f flow/mothwort_eq.mk <stage>` | any stage of one level |
-| `make -f flow/mothwort_eq.mk eco`, `eco-ports`, `eco-hold` | one closing stage on the filled database: SLVT swaps for setup; trunk balance, port buffers, far clock wires and hold buffers with routing of the changed nets; capture-side clock buffer swaps for hold |
+| `make -f flow/mothwort_eq.mk eco`, `eco-ports`, `eco-hold`, `eco-outputs` | one closing stage on the filled database: SLVT swaps for setup; trunk balance, port buffers, far clock wires and hold buffers with routing of the changed nets; capture-side clock buffer swaps for hold; SLVT swaps of the drivers of output pins over 280 ps at SS |
 
 `build/` holds every result and is not committed. Point it at a large disk
 (`ln -s /var/cache/mothwort/build build`) before a long run.
