@@ -299,7 +299,7 @@ def group_name(port):
 def check_timing(check_dir, views, corner, tolerance):
     flat, clocks = read_timing(check_dir / f"flat_{corner}.tsv")
     model, _ = read_timing(check_dir / f"model_{corner}.tsv")
-    judged = ("setup", "hold", "late")
+    judged = ("setup", "hold", "late", "early")
     only_flat = [key for key in flat if key not in model and key[1] in judged]
     only_model = [key for key in model if key not in flat and key[1] in judged]
     verdict(not only_flat and not only_model,
@@ -322,10 +322,7 @@ def check_timing(check_dir, views, corner, tolerance):
         line = (f"timing {corner} {kind:<5} {group:<10} {clock:<7} {ports:4d} ports, model - flat "
                 f"{low[0]:+7.2f} to {high[0]:+7.2f} ps, worst at {worst[1]} {worst[2]} "
                 f"(flat {flat[(worst[1], kind, clock, worst[2])]:.2f} ps)")
-        if kind in judged:
-            verdict(abs(worst[0]) <= tolerance, line + f", within {tolerance:g} ps")
-        else:
-            info(line + ", since the model gives the late clock to output only")
+        verdict(abs(worst[0]) <= tolerance, line + f", within {tolerance:g} ps")
 
     # Compare the insertion delay at the clock pin
     lib = views / f"mothwort_eq_{dict(SS='slow', TT='typical', FF='fast')[corner]}.lib"

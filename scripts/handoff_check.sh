@@ -34,7 +34,7 @@ done
 [ -x "${PYTHON_EXE:-}" ] || fail "PYTHON_EXE names no Python with klayout"
 for file in "$top_results"/6_final.{odb,gds} "$tile_results"/6_final.{odb,gds} "$tile_views"/eq_tile_{slow,typical,fast}.lib \
     "$views"/mothwort_eq.{gds,lef,v,spef} "$views"/eq_tile.{v,spef} "$views"/{mothwort_eq,eq_tile}.{func,shift}.{SS,TT,FF}.sdc \
-    "$views"/mothwort_eq_{slow,typical,fast}.lib; do
+    "$views"/mothwort_eq_{slow,typical,fast}{,_early}.lib; do
   [ -s "$file" ] || fail "cannot read $file"
 done
 views=$(realpath "$views")

@@ -138,8 +138,10 @@ if {$step eq "flat"} {
   }
   puts "Linked mothwort_eq with [llength $tiles] eq_tile instances, [llength [get_cells -hierarchical *]] instances in all"
 } else {
+  # The model for late delays, its early twin for early ones
   set lib [dict get {SS slow TT typical FF fast} $corner]
-  read_liberty $views/mothwort_eq_$lib.lib
+  read_liberty -max $views/mothwort_eq_$lib.lib
+  read_liberty -min $views/mothwort_eq_${lib}_early.lib
 
   # Wrap the model in a module with the top's ports
   set netlist [open $views/mothwort_eq.v]
@@ -169,7 +171,7 @@ if {$step eq "flat"} {
   close $wrapper
   read_verilog $out/model_$corner.v
   link_design handoff_model
-  puts "Linked the model of $views/mothwort_eq_$lib.lib with [llength $names] ports"
+  puts "Linked the model of $views/mothwort_eq_$lib.lib and its early twin with [llength $names] ports"
 }
 
 # Constrain every port from both clocks, without derates, uncertainty or

@@ -17,8 +17,11 @@
 # pin are taken, rising and falling. The delay tables become
 # value(Cnet) + arrival(C) - arrival(0), the transition tables the slew at
 # the pin, and the pin's capacitance 0, so that the axis is the load outside
-# the block. The early clock to output stays the late one, as the model gives
-# only one.
+# the block. A Liberty arc holds one delay, so the early arrivals go into a
+# twin of the model, NAME_early.lib, which differs only in these tables and
+# is read as the minimum library (read_liberty -min; set_min_library in
+# other tools). The same model alone gave the earliest soft_data change up to
+# 30 ps later than flat timing at SS in run T's first read-back.
 
 # Write the output nets' parasitics alone, with the whole header and name map
 proc handoff_output_spef {spef out names} {
@@ -104,31 +107,62 @@ proc handoff_characterize_outputs {lib spef} {
     exit 1
   }
 
-  # Take the late arrival and the slew at each output for each load. Path
-  # times come in seconds, pin properties in the library's unit, ps.
+  # Take the late and the early arrival and the transition at each output for
+  # each load. Path times come in seconds, pin properties in the library's
+  # unit, ps.
+  # Time bare paths, as write_timing_model does: without the constraints'
+  # derates (with them, the early tables came out 80 to 110 ps early on
+  # soft_data at SS, and the late ones 5% steep in the load), and only paths
+  # that registers launch, as in the model's arcs, not paths from the inputs'
+  # delays.
+  unset_timing_derate
+  set launch [all_registers -clock_pins]
   set arrival [dict create]
   set slew [dict create]
   foreach load $loads {
     set_load $load $outputs
     read_spef $port_spef
-    foreach rf {rise fall} {
-      set paths [find_timing_paths -path_delay max -${rf}_to $outputs \
-        -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-      foreach path $paths {
-        set name [get_full_name [$path pin]]
-        dict set arrival $name $rf $load [expr {[$path data_arrival_time] * 1e12}]
-      }
-    }
-    foreach port $outputs {
-      set name [get_full_name $port]
+    foreach delay {max min} {
       foreach rf {rise fall} {
-        dict set slew $name $rf $load [get_property $port slew_max_$rf]
+        set paths [find_timing_paths -path_delay $delay -from $launch -${rf}_to $outputs \
+          -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach path $paths {
+          set name [get_full_name [$path pin]]
+          dict set arrival $delay $name $rf $load [expr {[$path data_arrival_time] * 1e12}]
+        }
+      }
+      foreach port $outputs {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+          dict set slew $delay $name $rf $load [get_property $port slew_${delay}_$rf]
+        }
       }
     }
   }
   file delete $port_spef
 
-  # Draw the output tables again
+  # Draw the output tables again: the late ones into the model, the early
+  # ones into its early twin
+  set name [file rootname [file tail $lib]]
+  set early_lib [file rootname $lib]_early.lib
+  foreach delay {max min} file [list $lib $early_lib] {
+    set result [handoff_draw $lines $delay $arrival $slew]
+    if {$delay eq "min"} {
+      set count [regsub "\\mlibrary\\s*\\(\\s*\"?${name}\"?\\s*\\)" $result "library (${name}_early)" result]
+      if {$count != 1} {
+        puts "Error: no library name $name in $lib"
+        exit 1
+      }
+    }
+    set stream [open $file w]
+    puts -nonewline $stream $result
+    close $stream
+  }
+  puts "Drew $::handoff_changed output tables of $::handoff_drawn outputs again from flat timing at [llength $loads] loads, late into [file tail $lib] and early into [file tail $early_lib]"
+}
+
+# Draw the output tables of one delay, late (max) or early (min)
+proc handoff_draw {lines delay arrival slew} {
   set pin ""
   set output 0
   set table ""
@@ -152,17 +186,18 @@ proc handoff_characterize_outputs {lib spef} {
       set axis [handoff_numbers $text]
     } elseif {$output && $table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent text]} {
       set rf [expr {[string match *rise* $table] ? "rise" : "fall"}]
-      if {![dict exists $arrival $pin $rf] || ![llength $axis]} {
-        puts "Error: no late $rf arrival or no load axis for output $pin"
+      if {![dict exists $arrival $delay $pin $rf] || ![dict exists $arrival max $pin $rf] || ![llength $axis]} {
+        puts "Error: no $delay $rf arrival or no load axis for output $pin"
         exit 1
       }
       set old [handoff_numbers $text]
       if {[string match cell_* $table]} {
+        # The model's own value at no outer load is the late arrival there
         set base [handoff_interpolate $axis $old $net_cap]
-        set zero [dict get $arrival $pin $rf 0.0]
-        set new [lmap load $axis {expr {$base + [dict get $arrival $pin $rf [expr {double($load)}]] - $zero}}]
+        set zero [dict get $arrival max $pin $rf 0.0]
+        set new [lmap load $axis {expr {$base + [dict get $arrival $delay $pin $rf [expr {double($load)}]] - $zero}}]
       } else {
-        set new [lmap load $axis {dict get $slew $pin $rf [expr {double($load)}]}]
+        set new [lmap load $axis {dict get $slew $delay $pin $rf [expr {double($load)}]}]
       }
       set line "${indent}values(\"[join [lmap value $new {format %.5f $value}] {,}]\");"
       set table ""
@@ -172,11 +207,10 @@ proc handoff_characterize_outputs {lib spef} {
     lappend result $line
   }
   if {$changed == 0} {
-    puts "Error: no output table in $lib"
+    puts "Error: no output table to draw"
     exit 1
   }
-  set stream [open $lib w]
-  puts -nonewline $stream [join $result \n]
-  close $stream
-  puts "Drew $changed output tables of [dict size $drawn] outputs again from flat timing at [llength $loads] loads"
+  set ::handoff_changed $changed
+  set ::handoff_drawn [dict size $drawn]
+  return [join $result \n]
 }
