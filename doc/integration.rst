@@ -488,9 +488,8 @@ Views
 into ``build/handoff`` and then reads them back (``make handoff-check``). The
 results folders default to the project's own, and ``TOP_RESULTS``,
 ``TILE_RESULTS`` and ``HANDOFF_TILE_VIEWS`` name others. On run T, with 6
-threads (``HANDOFF_THREADS=6``), the build took 27 min 39 s, of which about
-five minutes a corner went into the models' output tables, and the check
-9 min 47 s.
+threads (``HANDOFF_THREADS=6``), the build took 33 min 29 s, most of it in
+the three model sessions, and the check 9 min 12 s.
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +505,14 @@ five minutes a corner went into the models' output tables, and the check
        obstructions over the whole box on M1 to M9 and the base layers
      - after the kit's technology LEF
    * - ``mothwort_eq_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at SS, TT and FF
+     - timing models at SS, TT and FF, the late clock to output
      - as a cell library, with the kit's libraries of the same corner
+   * - ``mothwort_eq_slow_early.lib``, ``_typical_early.lib``,
+       ``_fast_early.lib``
+     - early twins of the models: the same but for the output tables, which
+       hold the early clock to output
+     - as the minimum library of the same corner (``read_liberty -min`` in
+       OpenSTA, a minimum or early library in other tools)
    * - ``mothwort_eq.v``, ``eq_tile.v``
      - final netlists of both levels, scan inserted, without supply pins
      - together, since the top instantiates ``eq_tile`` 16 times
@@ -549,20 +554,24 @@ buffers) the script sets that load on every output,
 reads the output nets' parasitics again (OpenSTA keeps a net's reduced
 parasitics from its first delay calculation, so a later load alone would not
 reach the wire), and takes the late arrival and the transition at each pin.
-The output pins therefore carry a capacitance of 0, and the load axis of
-their tables is the load outside the block.
+The paths are timed bare, as ``write_timing_model`` times them: without the
+constraints' derates, and only from register launches. The output pins
+therefore carry a capacitance of 0, and the load axis of their tables is the
+load outside the block. A Liberty arc holds one delay, so the early arrivals
+go into a twin of each model, which differs from it only in the output
+tables.
 
-One limit of the models remains, measured against flat timing in the
-hand-off check of run T: a model gives one clock-to-output delay for each
-output, the late one. It overstates the earliest output change by up to
-30.5 ps at SS and 17.6 ps at FF (``soft_data``), and by up to 12.8 ps at SS
-and 6.0 ps at FF (``reg_rdata``), so you time hold at your receiving
-registers with that margin or from the netlists. Every late output agrees
-with flat timing within 1.7 ps (the model the later), and every input within
-0.01 ps.
+Measured against flat timing in the hand-off check of run T, every output
+of the models and their twins agrees within 0.4 ps, late and early, and
+every input within 0.01 ps. Read each twin as the minimum library of its
+corner. A model read alone gives its late clock to output for the early one
+too, which puts the earliest ``soft_data`` change up to 30.5 ps (SS) and
+17.6 ps (FF) later than it comes (run T's first read-back, before the twins),
+and your hold checks at the receiving registers would pass by that much
+too easily.
 
 The transition at the ``soft_data`` pins is large, since the wire carries
-most of it: at SS with 5 fF the worst pin has 312.5 ps (``soft_data[484]``,
+most of it: at SS with 5 fF the worst pin has 312.4 ps (``soft_data[484]``,
 after run T's output slew ECO; 331.1 ps before it), against the 320 ps that
 the kit's cells take at an input. With 10 fF, eleven pins exceed 320 ps
 (367.8 ps at worst). The transition tables of the models give each pin's
@@ -589,16 +598,24 @@ Port timing of the models, bare path delays from the clock edge at the pin
      - 339.2 to 360.5 ps
    * - ``soft_data``
      - clock to output, late, 5 fF
-     - 809.7 to 1,116.5 ps
-     - 500.8 to 729.5 ps
+     - 809.1 to 1,115.7 ps
+     - 500.4 to 729.1 ps
+   * - ``soft_data``
+     - clock to output, early (twin), 5 fF
+     - 785.6 to 1,091.7 ps
+     - 487.3 to 714.8 ps
    * - ``reg_wdata``
      - setup / hold needed, after the ``reg_clk`` edge
      - -45.3 to -23.1 / 46.5 to 71.5 ps
      - -34.2 to -21.5 / 32.4 to 51.5 ps
    * - ``reg_rdata``
      - clock to output, late, 10 fF
-     - 238.7 to 267.3 ps
-     - 134.5 to 146.3 ps
+     - 237.5 to 265.9 ps
+     - 133.9 to 145.6 ps
+   * - ``reg_rdata``
+     - clock to output, early (twin), 10 fF
+     - 227.2 to 255.9 ps
+     - 129.0 to 140.9 ps
 
 A negative setup figure means that the data may arrive after the clock edge
 at the pin, because the block's registers see that edge later.
@@ -611,7 +628,7 @@ kit's pin and label layers. It holds the GDS's 16 tile placements, its tile
 cells against the tile's own GDS, its standard cells against the kit's, and
 its other cells against the top's own GDS. It times every port of each model
 at SS and FF against both netlists flat, under the same bare constraints,
-within 3 ps, and the insertion delay of each model against the flat arrivals.
+within 3 ps, the early clock to output from the twin, and the insertion delay of each model against the flat arrivals.
 It times both levels in both modes at SS and FF with the resolved constraints
 and with the project's own, and compares the worst slack of every path group.
 ``build/handoff_check/summary.txt`` holds the result. On run T every
@@ -694,16 +711,20 @@ run Q's tile). What you should still know:
      - Figure (run T)
      - What it means for you
    * - Early clock to output
-     - the models give the late clock to output for the early one too: the
-       earliest change of ``soft_data`` comes up to 30.5 ps (SS) and 17.6 ps
-       (FF) before the model says, of ``reg_rdata`` up to 12.8 and 6.0 ps
-     - time hold at the registers that receive these outputs with that
-       margin, or from the netlists
+     - held in the early twins of the models; a model read alone gives the
+       earliest ``soft_data`` change up to 30.5 ps (SS) and 17.6 ps (FF)
+       late
+     - read each twin as the minimum library of its corner
    * - ``soft_data`` transition
-     - 312.5 ps at worst at SS with 5 fF (``soft_data[484]``); eleven pins
+     - 312.4 ps at worst at SS with 5 fF (``soft_data[484]``); eleven pins
        exceed 320 ps with 10 fF
      - keep each ``soft_data`` load within the budget's 5 fF; the models'
        transition tables give the figure at your load
+   * - DRC coverage
+     - the sign-off's deck ran on 379 of the die's 1,891 windows, drawn by
+       its sampling, and found none of the judged rules broken; a deck run
+       on the whole die has not been made
+     - run your own DRC on the merged GDS at chip level
    * - Parasitics
      - one RC corner: the kit's extraction rules hold one, so each SPEF
        serves SS, TT and FF

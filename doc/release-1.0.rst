@@ -49,8 +49,8 @@ both modes at SS, TT and FF; output setup +124.9 ps and output hold
 60 ps; static drop 1.85% (VSS) and 1.51% (VDD) against 2.0%; no pin over
 the slew or capacitance limits (worst 314.2 ps at ``u_tile_5/win_data[49]``
 at SS, against 320 ps) and every output port buffered; 312.4 ps at worst at
-an output pin with the budget's load; DRC clean on the deck's sampled
-windows, LVS and routing clean; coverage 99.6% of lines and 99.7% of
+an output pin with the budget's load; DRC clean on the 379 of 1,891 windows
+that the deck samples, LVS and routing clean; coverage 99.6% of lines and 99.7% of
 branches; mutants 30 of 30 and 19 of 20, the survivor proved equivalent;
 flat timing of both netlists setup +11.6 ps at SS and hold +3.0 ps at FF;
 448,013 placed cells with the tiles.
@@ -93,15 +93,15 @@ the merged GDS of the top with its 16 tile instances, the top's LEF abstract
 (the L outline, the notch obstructed on every layer), Liberty models of the
 top at SS, TT and FF (each from a session of its own, without a driving cell
 on the clock port, with the output tables drawn again from flat timing at
-each load), the final netlists of both levels with scan, SPEF of both levels
+each load) and an early twin of each for the early clock to output, the
+final netlists of both levels with scan, SPEF of both levels
 (one RC corner, which serves SS, TT and FF), and the SDC of each mode at each
-corner. On run T it took 27 min 39 s at 6 threads, and its read-back passes
-every comparison (9 min 47 s): the abstract's outline, pins and layers, the
+corner. On run T it took 33 min 29 s at 6 threads, and its read-back passes
+every comparison (9 min 12 s): the abstract's outline, pins and layers, the
 GDS's cells, labels and tiles, the constraints, every input within 0.01 ps
-and every late output within 1.7 ps of flat timing at SS and FF. The models
-give the late clock to output for the early one too: the earliest change of
-``soft_data`` comes up to 30.5 ps (SS) and 17.6 ps (FF) before the model
-says.
+and every output within 0.4 ps of flat timing at SS and FF, late from the
+models and early from their twins. Read alone, without its twin, a model
+puts the earliest ``soft_data`` change up to 30.5 ps (SS) late.
 
 Open items
 ----------
@@ -112,9 +112,10 @@ project's own is open. ``signoff run --release`` passes at both levels:
 lock compared (the sign-off lines of run T among the run records).
 
 What a user of the block should still know, with its figure (run T), is in
-the integration notes (Open items): the early clock to output of the models
-above; the ``soft_data`` transition of 312.5 ps at worst with 5 fF at SS,
-7.5 ps under the kit's 320 ps, which a larger load exceeds; one RC corner
+the integration notes (Open items): the early twins of the models, to be
+read as minimum libraries; the ``soft_data`` transition of 312.4 ps at worst with 5 fF at SS,
+7.6 ps under the kit's 320 ps, which a larger load exceeds; the sign-off's
+DRC on 379 of the die's 1,891 windows, as its deck samples them; one RC corner
 for all three process corners; scan capture not simulated; and the release's
 top made by one stage on run Q's copy rather than by ``make signoff`` at the
 release commit.

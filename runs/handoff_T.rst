@@ -50,8 +50,8 @@ the pin, and the pin's capacitance 0, so that the axis is the load outside
 the block. Every output pin with a table must have both arrivals, or the
 session stops.
 
-Run T
------
+Run T, first build
+------------------
 
 ``make handoff HANDOFF_THREADS=6`` on run T (files of commit d9e573c, run T's
 top and run Q's tile and tile views), 27 min 39 s:
@@ -125,3 +125,45 @@ It took 5 min 31 s, exit status 2 from make, and fails on the edit alone:
 
 The damaged abstract and the damaged input arc of run L are in
 handoff_check.txt.
+
+Early twins, and the final build
+--------------------------------
+
+A Liberty arc holds one delay, and the first build's models gave the late
+clock to output for the early one too: 22.7 to 30.5 ps late on soft_data at
+SS and 12.9 to 17.6 ps at FF, 11 to 13 ps on reg_rdata at SS. The model
+sessions now also take the early arrivals and write them into a twin of
+each model (mothwort_eq_slow_early.lib and so on, library name with
+_early), identical but for the output tables; the read-back reads the twin
+with read_liberty -min and judges the early clock to output like the late.
+
+A first version of the twins, drawn in the same sessions as the first
+build's tables, came out 79 to 110 ps early on soft_data at SS (49 to 72 ps
+at FF) and 22 to 25 ps on reg_rdata. The model sessions keep the functional
+constraints, with their 5% derates, after write_timing_model (which sets
+them aside for its own timing), so the early tables took 0.95 of each delay
+against a late base, and the late tables took 1.05 of each load's increment
+(the first build's +0.1 to +1.7 ps on the late outputs). The sessions now
+unset the derates before the loads are swept, and search only paths that
+registers launch, as the model's arcs do.
+
+``make handoff HANDOFF_THREADS=6`` on run T with the files of commit c78cc7f
+took 33 min 29 s, most of it in the three model sessions, and its read-back
+9 min 12 s:
+
+::
+
+    pass  timing SS: 5476 port checks flat, 5476 in the model
+    pass  timing SS late  soft_data  clk      512 ports, model - flat   -0.40 to   +0.38 ps, worst at soft_data[377] fall (flat 891.17 ps), within 3 ps
+    pass  timing SS early soft_data  clk      512 ports, model - flat   -0.38 to   +0.37 ps, worst at soft_data[377] fall (flat 866.73 ps), within 3 ps
+    pass  timing SS early reg_rdata  reg_clk   32 ports, model - flat   -0.02 to   +0.30 ps, worst at reg_rdata[9] fall (flat 241.89 ps), within 3 ps
+    pass  timing FF: 5476 port checks flat, 5476 in the model
+    pass  timing FF late  soft_data  clk      512 ports, model - flat   -0.21 to   +0.21 ps, worst at soft_data[154] rise (flat 567.96 ps), within 3 ps
+    pass  timing FF early soft_data  clk      512 ports, model - flat   -0.22 to   +0.16 ps, worst at soft_data[377] fall (flat 554.51 ps), within 3 ps
+    pass  timing FF early reg_rdata  reg_clk   32 ports, model - flat   -0.03 to   +0.29 ps, worst at reg_rdata[9] fall (flat 135.67 ps), within 3 ps
+    Hand-off check PASS
+
+Every other item passes as in the first build. The transition tables are
+unchanged (transitions take no derate): 312.45 ps at worst at 5 fF at SS.
+The damaged-table run above was made on the first build's views and has not
+been repeated on these.

@@ -46,16 +46,17 @@ through the output slew ECO.
   at SS and +3.0 ps at FF, port skew -20.6 ps), workload power (212.35 mW;
   idle 4.35%, partial 28.10%), scan shift of every chain, four-state after
   reset, SLVT share 1.29%.
-- Hand-off: `make handoff` on run T built every view in 27 min 39 s and its
-  read-back passes every comparison; the models' output tables are now
-  drawn from flat timing of the extracted layout, which closed the
-  `soft_data` miss of runs L to Q (up to 12.5 ps at FF).
+- Hand-off: `make handoff` on run T built every view in 33 min 29 s and its
+  read-back passes every comparison, every port within 0.4 ps of flat
+  timing. The models' output tables are now drawn from flat timing of the
+  extracted layout, which closed the `soft_data` miss of runs L to Q (up to
+  12.5 ps at FF), and each model has an early twin for the early clock to
+  output (runs/handoff_T.rst).
 - Open: nothing; `signoff/pending` is empty. The integration notes (Open
-  items) list what a user of the block should still know: the models' one
-  clock to output per pin (the earliest `soft_data` change up to 30.5 ps
-  before the model at SS), the `soft_data` transition (312.4 ps at worst
-  with 5 fF at SS), one RC corner, scan capture not simulated, and the
-  rebuild below.
+  items) list what a user of the block should still know: the models' early
+  twins, to be read as minimum libraries, the `soft_data` transition (312.4 ps at worst
+  with 5 fF at SS), DRC on the sign-off's sampled windows, one RC corner,
+  scan capture not simulated, and the rebuild below.
 - Not run: `make signoff` end to end at the release commit. It would repeat
   run Q and then apply the output slew ECO; run T applied that stage to a
   copy of run Q's results instead. Run Q used the files of commit 40f5a42;
@@ -109,7 +110,7 @@ bounding box of 602.64 by 301.32 um less its upper-right quarter, an L of
 | No control output unknown after reset | none | PASS on the RTL and on run T's netlists | `make four-state`, run T |
 | Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF | `make flat-timing`, run T |
 | Placed cells | about 418,000 | 448,013 (16 x 24,236 + 60,237), no fill or taps | `make figures`, run T |
-| Hand-off read-back | every comparison within 3 ps | all pass: inputs within 0.01 ps, late outputs within 1.7 ps of flat timing | `make handoff`, run T |
+| Hand-off read-back | every comparison within 3 ps | all pass: inputs within 0.01 ps, outputs within 0.4 ps of flat timing, late from the models and early from their twins | `make handoff`, run T |
 
 ## Tools
 
