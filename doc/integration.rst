@@ -638,8 +638,8 @@ tables of ``write_timing_model``, it failed on ``soft_data`` (run Q: up to
 the axis loads, their comparison at 5 and 10 fF, between axis points, checks
 the drawing, the interpolation and the Liberty text rather than an
 independent model. The hand-off check records in ``runs/`` show the check
-failing on a damaged abstract, a damaged input arc (run L) and a damaged
-output table (run T).
+failing on a damaged abstract, a damaged input arc (run L), a damaged
+output table of a model and a damaged one of an early twin (run T).
 
 Power
 -----

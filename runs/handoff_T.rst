@@ -165,5 +165,13 @@ took 33 min 29 s, most of it in the three model sessions, and its read-back
 
 Every other item passes as in the first build. The transition tables are
 unchanged (transitions take no derate): 312.45 ps at worst at 5 fF at SS.
-The damaged-table run above was made on the first build's views and has not
-been repeated on these.
+The damaged-table run above was made on the first build's views. On these,
+a copy with the early twin at FF damaged (the cell_rise table of
+soft_data[484] in mothwort_eq_fast_early.lib raised by 10 ps at every load,
+line 21453, the rest linked to the good files) was read back at FF alone
+(``HANDOFF_CHECK_CORNERS=FF``, 5 min 46 s, exit status 2 from make):
+
+::
+
+    FAIL  timing FF early soft_data  clk      512 ports, model - flat   -0.22 to   +9.99 ps, worst at soft_data[484] rise (flat 568.89 ps), within 3 ps
+    Hand-off check FAIL: 1 failures
