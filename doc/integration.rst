@@ -553,13 +553,13 @@ model's axis (1.44 to 92.16 fF, or 5.76 to 368.64 fF behind the larger
 buffers) the script sets that load on every output,
 reads the output nets' parasitics again (OpenSTA keeps a net's reduced
 parasitics from its first delay calculation, so a later load alone would not
-reach the wire), and takes the late arrival and the transition at each pin.
-The paths are timed bare, as ``write_timing_model`` times them: without the
-constraints' derates, and only from register launches. The output pins
-therefore carry a capacitance of 0, and the load axis of their tables is the
-load outside the block. A Liberty arc holds one delay, so the early arrivals
-go into a twin of each model, which differs from it only in the output
-tables.
+reach the wire), and takes the late and the early arrival and the
+transition at each pin. The output pins therefore carry a capacitance of 0,
+and the load axis of their tables is the load outside the block. The paths
+are timed bare, as ``write_timing_model`` times them: without the
+constraints' derates, and only from register launches. A Liberty arc holds
+one delay, so the early arrivals go into a twin of each model, which differs
+from it only in the output tables.
 
 Measured against flat timing in the hand-off check of run T, every output
 of the models and their twins agrees within 0.4 ps, late and early, and

@@ -7,9 +7,10 @@ of commit 40f5a42 (run Q, the run record "Both levels from a clean checkout
 (run Q)"), taken through one more closing stage, the output slew ECO of
 commit d9e573c (the run record "Output slew ECO on run Q (run T)"). Its tile
 is run E, which run Q rebuilt byte for byte. The figures below name their
-run. Run T's ECO stage, own checks and views ran with the files of commit
-d9e573c, its sign-off with those of commit 5e7a1fa (the same design and
-flow files, with the pending list emptied).
+run. Run T's ECO stage and own checks ran with the files of commit d9e573c,
+its sign-off with those of commit 5e7a1fa (the same design and flow files,
+with the pending list emptied), and its views with those of commit
+c78cc7f.
 
 Sign-off
 --------

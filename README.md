@@ -54,8 +54,8 @@ through the output slew ECO.
   output (runs/handoff_T.rst).
 - Open: nothing; `signoff/pending` is empty. The integration notes (Open
   items) list what a user of the block should still know: the models' early
-  twins, to be read as minimum libraries, the `soft_data` transition (312.4 ps at worst
-  with 5 fF at SS), DRC on the sign-off's sampled windows, one RC corner,
+  twins, to be read as minimum libraries, the `soft_data` transition
+  (312.4 ps at worst with 5 fF at SS), DRC on the sign-off's sampled windows, one RC corner,
   scan capture not simulated, and the rebuild below.
 - Not run: `make signoff` end to end at the release commit. It would repeat
   run Q and then apply the output slew ECO; run T applied that stage to a
@@ -73,9 +73,9 @@ hold by 2.9 ps and the slew limit by 4.8 ps. Run P and its records stay as
 history.
 
 The figures below come from run T unless a row names another run: its ECO
-stage, own checks and views ran with the files of commit d9e573c, its
-sign-off with those of commit 5e7a1fa (the same design and flow files, with
-the pending list emptied).
+stage and own checks ran with the files of commit d9e573c, its sign-off
+with those of commit 5e7a1fa (the same design and flow files, with the
+pending list emptied), and its views with those of commit c78cc7f.
 
 **RTL freeze** is declared at commit 18f25c0. The RTL has changed since only
 at the top, for the sign-off report lines quoted in commit d94139b (tile
