@@ -162,4 +162,8 @@ minutes at `HANDOFF_THREADS=6`).
 | `make -f flow/mothwort_eq.mk eco`, `eco-ports`, `eco-hold`, `eco-outputs` | one closing stage on the filled database: SLVT swaps for setup; trunk balance, port buffers, far clock wires and hold buffers with routing of the changed nets; capture-side clock buffer swaps for hold; SLVT swaps of the drivers of output pins over 280 ps at SS |
 
 `build/` holds every result and is not committed. Point it at a large disk
-(`ln -s /var/cache/mothwort/build build`) before a long run.
+before a long run, creating the folder first, since a link to a missing
+folder stops the first stage:
+
+    mkdir -p /var/cache/mothwort/build
+    ln -s /var/cache/mothwort/build build
