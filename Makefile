@@ -16,8 +16,9 @@ TOP_RESULTS = build/orfs/mothwort_eq/results/asap7/mothwort_eq/base
 .PHONY: all ci cases model-check function function-tile function-top \
   tile-place views-placed top-synth early early-tile early-top \
   floorplan-check flow-check tile-final views top-final signoff \
-  signoff-tile signoff-top scan-shift four-state power flat-timing \
-  figures pictures proofs clean
+  signoff-tile signoff-top signoff-drive eco-drive scan-shift scan-shift-tile scan-shift-top \
+  four-state four-state-rtl four-state-gates power flat-timing figures output-drive \
+  output-drive-1.0 pictures proofs clean
 
 all: ci
 
@@ -104,71 +105,126 @@ ci:
 	$(MAKE) -j 2 function early floorplan-check flow-check proofs
 
 # Tile to GDS, then its views from the routed database
+# The views are written again only for a newer routed tile, since the top's
+# synthesis reads them and would start over on a new time stamp.
 tile-final:
 	$(MAKE) -f flow/eq_tile.mk finish NUM_CORES=$(TILE_CORES)
 
 views: tile-final
-	$(MAKE) -f flow/eq_tile.mk views TILE_VIEW_SOURCE=6_final NUM_CORES=$(TILE_CORES)
+	if [ build/views/source -nt $(TILE_RESULTS)/6_final.odb ] && grep -qx 6_final build/views/source; then \
+	  echo "views: the tile's views are newer than its routed database"; \
+	else \
+	  $(MAKE) -f flow/eq_tile.mk views TILE_VIEW_SOURCE=6_final NUM_CORES=$(TILE_CORES); \
+	fi
 
 # Top to GDS on the routed tile's views, then the closing ECO stages on its
 # filled database (setup, port and clock with routing, setup again, hold,
-# output slew).
+# output slew). This is the 1.0 database.
 # Global routing and what comes before it run on TOP_CORES threads, detailed
-# routing and what follows on TOP_ROUTE_CORES, as top runs O and P did.
+# routing and what follows on TOP_ROUTE_CORES, as top runs O and P did. Once
+# the closing stages have begun, the flow before them is not asked again,
+# since they rewrite its last database.
 top-final: views
-	$(MAKE) -f flow/mothwort_eq.mk grt NUM_CORES=$(TOP_CORES)
-	$(MAKE) -f flow/mothwort_eq.mk finish NUM_CORES=$(TOP_ROUTE_CORES)
+	if [ ! -d $(TOP_RESULTS)/closing ]; then \
+	  $(MAKE) -f flow/mothwort_eq.mk grt NUM_CORES=$(TOP_CORES) && \
+	  $(MAKE) -f flow/mothwort_eq.mk finish NUM_CORES=$(TOP_ROUTE_CORES); \
+	fi
 	$(MAKE) -f flow/mothwort_eq.mk eco-all NUM_CORES=$(TOP_ROUTE_CORES)
 
-# Sign-off of each level
+# Release 1.1: a buffer by every output pin, as an ECO on a copy of the 1.0
+# database, in a folder of its own
+ECO_CORES ?= 8
+ECO_RESULTS = build/eco_drive/results/asap7/mothwort_eq/base
+
+eco-drive: top-final
+	$(MAKE) -f flow/mothwort_eq.mk eco-drive NUM_CORES=$(ECO_CORES)
+
+# Run a check once on its database: a stamp newer than the database marks a
+# pass, so that make signoff started again after a cut skips what passed
+STAMPS = build/stamps
+define once
+	@mkdir -p $(STAMPS)
+	@if [ -f $(STAMPS)/$@ ] && [ $(STAMPS)/$@ -nt $(1) ]; then \
+	  echo "$@: passed before on $(1)"; \
+	else \
+	  rm -f $(STAMPS)/$@ && $(2) && touch $(STAMPS)/$@; \
+	fi
+endef
+
+# Sign-off of the tile, of the 1.0 top and of the 1.1 ECO
 # The top's sign-off reads the tile's own power from the tile's run.
 signoff-tile: tile-final
-	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j $(JOBS)
+	$(call once,$(TILE_RESULTS)/6_final.odb,signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j $(JOBS))
 
 signoff-top: top-final signoff-tile
-	signoff run signoff/mothwort_eq.toml --out build/signoff/mothwort_eq -j $(JOBS)
+	$(call once,$(TOP_RESULTS)/6_final.odb,signoff run signoff/mothwort_eq.toml --out build/signoff/mothwort_eq -j $(JOBS))
 
-# Scan chains of both levels, shifted on the final netlists
-scan-shift: top-final
-	SCAN_THREADS=$(JOBS) scripts/scan_shift.sh tile
-	SCAN_THREADS=$(JOBS) scripts/scan_shift.sh top
+signoff-drive: eco-drive signoff-tile
+	$(call once,$(ECO_RESULTS)/6_final.odb,signoff run signoff/mothwort_eq_drive.toml --out build/signoff/mothwort_eq_drive -j $(JOBS))
+
+# Scan chains shifted on the final netlists, the tile's beside the top's flow
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile: tile-final
+	$(call once,$(TILE_RESULTS)/6_final.v,SCAN_THREADS=$(JOBS) scripts/scan_shift.sh tile)
+
+scan-shift-top: eco-drive
+	$(call once,$(ECO_RESULTS)/6_final.v,SCAN_THREADS=$(JOBS) SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/scan_shift.sh top)
 
 # No control output unknown after reset, on the RTL and the final netlists
-four-state: top-final
+four-state: four-state-rtl four-state-gates
+
+four-state-rtl:
 	scripts/four_state.sh rtl
-	scripts/four_state.sh gates
+
+four-state-gates: eco-drive
+	$(call once,$(ECO_RESULTS)/6_final.v,FOUR_STATE_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/four_state.sh gates)
 
 # Workload power of both levels at TT, and its ratios
-power: top-final
-	POWER_THREADS=$(JOBS) scripts/power_workloads.sh
+power: eco-drive
+	$(call once,$(ECO_RESULTS)/6_final.odb,POWER_THREADS=$(JOBS) POWER_TOP_NETLIST=$(ECO_RESULTS)/6_final.v POWER_TOP_ODB=$(ECO_RESULTS)/6_final.odb scripts/power_workloads.sh)
 
 # Flat timing across the hierarchy, and the SLVT share, utilization and port
 # skew of both levels
-flat-timing: top-final
-	scripts/flat_timing.sh
+flat-timing: eco-drive
+	$(call once,$(ECO_RESULTS)/6_final.odb,FLAT_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/flat_timing.sh)
 
-figures: top-final
-	scripts/design_figures.sh
+figures: eco-drive
+	$(call once,$(ECO_RESULTS)/6_final.odb,FIGURES_TOP_ODB=$(ECO_RESULTS)/6_final.odb scripts/design_figures.sh)
+
+# Transition, slew and budgets at the top's output pins, on the 1.1 database
+# and, for the comparison, on the 1.0 database
+output-drive: eco-drive
+	$(call once,$(ECO_RESULTS)/6_final.odb,DRIVE_ODB=$(ECO_RESULTS)/6_final.odb DRIVE_OUT=build/output_drive DRIVE_PARALLEL=3 DRIVE_THREADS=3 scripts/output_drive.sh)
+
+output-drive-1.0: top-final
+	DRIVE_ODB=$(TOP_RESULTS)/6_final.odb DRIVE_OUT=build/output_drive_1.0 DRIVE_PARALLEL=3 DRIVE_THREADS=3 \
+	  scripts/output_drive.sh || echo "output-drive-1.0: the 1.0 database misses the 1.1 targets"
+	test -s build/output_drive_1.0/output_drive.csv
 
 # Picture of the routed top for the run records, its own wires over the tiles
-pictures: top-final
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_RESULTS)/6_final.gds runs/mothwort_eq_routed.png --depth 1
+pictures: eco-drive
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.gds runs/mothwort_eq_routed.png --depth 1
 
-# Every level from a clean checkout to GDS, sign-off and the design's own
-# checks. Run it with -k to see every failure in one pass.
-signoff: signoff-tile signoff-top scan-shift four-state power flat-timing figures
+# Every level from a clean checkout to GDS, the 1.1 ECO, sign-off of the tile,
+# the 1.0 top and the ECO, and the design's own checks on the 1.1 database.
+# Run it with -k to see every failure in one pass, and with -j 4 so that
+# independent steps run side by side.
+signoff: signoff-tile signoff-top signoff-drive scan-shift four-state power flat-timing figures output-drive
 
 clean:
-	rm -rf build/orfs build/signoff build/views build/views.placed
+	rm -rf build/orfs build/eco_drive build/signoff build/stamps build/views build/views.placed
 
 # Views for chip integration from the routed databases, then their read-back
-# Build the routed levels and the tile's views first. TOP_RESULTS, TILE_RESULTS
+# Build the routed levels and the tile's views first. HANDOFF_TOP_RESULTS (the
+# 1.1 database by default), TILE_RESULTS
 # and HANDOFF_TILE_VIEWS name the folders that the views are made from.
 HANDOFF_TILE_VIEWS ?= build/views
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_DIR ?= build/handoff_check
 HANDOFF_THREADS ?= 3
-handoff_settings = HANDOFF_TOP_RESULTS=$(TOP_RESULTS) HANDOFF_TILE_RESULTS=$(TILE_RESULTS) \
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+handoff_settings = HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_TILE_RESULTS=$(TILE_RESULTS) \
   HANDOFF_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
 

@@ -878,6 +878,41 @@ The tile keeps 13 ps of hold margin in its repair and 6 ps at sign-off,
 because the extracted layout moves the tile's worst scan shift paths by up to
 6 ps after the last repair, at global routing. The top keeps 5 ps.
 
+Output drive (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 drives each output from the buffer that placement's port
+buffering put in, and the placer pulled the ``soft_data`` buffers back
+beside the tiles, up to 160 um of M2 and M3 from the notch. The FEC decoder
+then sees up to 312.4 ps of transition at SS with 5 fF, close to the 320 ps
+that the kit's cells take at an input. Release 1.1 is an ECO on a copy of the
+1.0 database (``eco/drive_outputs.tcl``, ``make eco-drive``) that leaves every
+1.0 cell and pin where it is:
+
+1. Every output port gets a buffer in the free row nearest to its pin. Along
+   the horizontal inner edge these are the seven rows between the tiles and
+   the edge. The vertical inner edge has no rows beside the tiles, whose
+   halos reach the core's edge, so those buffers stand in the channel rows
+   at the edge's end of each horizontal channel and above and below the
+   tiles. The new cells alone are legalized, every 1.0 cell locked.
+2. Each buffer is sized, from BUFx2 up to BUFx8, for at most 70 ps at its
+   pin at SS with 10 fF, on the placement estimate.
+3. Where the wire from the 1.0 driver to the new buffer leaves more than
+   180 ps at the buffer's input, a BUFx4 repeater goes into the free row
+   nearest the wire's middle, in up to three rounds. The flow's slew margin
+   is 224 ps (30% under the kit's 320 ps).
+4. The nets of the new cells are routed again with every other wire held as
+   it is, then the rows are filled and the final report and GDS are made as
+   the flow's own stages make them.
+
+The ECO's targets, measured by ``make output-drive`` on its extracted
+layout, are a transition of at most 100 ps at every output pin with 10 fF at
+SS, TT and FF, no pin of an output path over 224 ps, and positive output
+setup and hold with the budgets at every corner. Output setup keeps the
+closing stages' 10 ps and output hold 5 ps. Its own sign-off configuration
+(``signoff/mothwort_eq_drive.toml``) holds the logic, pins, pin order,
+outline, clock tree and placement of the 1.0 database.
+
 Power
 -----
 

@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-hold eco-outputs eco-all
+.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-hold eco-outputs eco-all eco-drive
 
 synth floorplan place cts grt route finish:
 	$(TOP_MAKE) $@
@@ -43,7 +43,7 @@ eco:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_setup.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_setup TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN)
-	$(TOP_MAKE) do-6_report do-gds
+	$(TOP_MAKE) do-6_report $(stage_gds)
 
 # Buffer the output ports that logic drives and delay the output buffers of
 # ports under the hold margin at FF, routing only the changed nets, then make
@@ -59,14 +59,14 @@ eco-ports:
 	  TOP_ECO_TILE_HOLD_MARGIN=$(TOP_ECO_TILE_HOLD_MARGIN) TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN) \
 	  TOP_ECO_CLOCK_REACH=$(TOP_ECO_CLOCK_REACH) \
 	  $(if $(TOP_ECO_REROUTE_NETS),TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)")
-	$(TOP_MAKE) do-6_report do-gds
+	$(TOP_MAKE) do-6_report $(stage_gds)
 
 # Swap capture-side clock buffers to SLVT while the worst hold misses, without
 # moving a wire, then make the final report and the GDS again
 eco-hold:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_hold TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
-	$(TOP_MAKE) do-6_report do-gds
+	$(TOP_MAKE) do-6_report $(stage_gds)
 
 # Swap to SLVT the drivers of output ports whose transition at the pin is
 # over TOP_ECO_OUTPUT_SLEW ps at SS with the constraints' loads, without
@@ -77,20 +77,68 @@ eco-outputs:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_outputs.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_outputs TOP_ECO_OUTPUT_SLEW=$(TOP_ECO_OUTPUT_SLEW) \
 	  TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN)
-	$(TOP_MAKE) do-6_report do-gds
+	$(TOP_MAKE) do-6_report $(stage_gds)
 
 # The closing stages on the filled database, once: the setup ECO, the port
 # and clock ECO with its routing, the setup ECO again on the new extraction,
 # and the hold ECO for what that extraction moved (run P: hold -1.4 ps on one
 # scan input of the top, after the port and clock ECO split a leaf net),
 # and last the output slew ECO (run Q: 331.1 ps at soft_data[484] at SS).
-# The stamp keeps a later make from running them on their own result.
+# Only the last stage's GDS is streamed.
+# Each stage rewrites the filled database in place, so its inputs are saved
+# on its first start and put back when a build cut off inside the stage is
+# started again; a stamp marks each finished stage.
+CLOSING_STAGES = 1_setup:eco 2_ports:eco-ports 3_setup:eco 4_hold:eco-hold 5_outputs:eco-outputs
+STAGE_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def
+CLOSING_GDS ?= 1
+stage_gds = $(if $(filter 1,$(CLOSING_GDS)),do-gds)
+
 eco-all: $(TOP_RESULTS)/6_eco.done
 
 $(TOP_RESULTS)/6_eco.done:
-	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco
-	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-ports
-	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco
-	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-hold
-	$(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk eco-outputs
+	set -e; \
+	for stage in $(CLOSING_STAGES); do \
+	  name=$${stage%%:*}; target=$${stage#*:}; saved=$(TOP_RESULTS)/closing/$$name; \
+	  if [ -f $$saved/done ]; then echo "Closing stage $$name: done before"; continue; fi; \
+	  if [ -f $$saved/inputs ]; then \
+	    echo "Closing stage $$name: started again from its saved inputs"; \
+	    for file in $(STAGE_FILES); do cp -p $$saved/$$file $(TOP_RESULTS)/$$file; done; \
+	  else \
+	    mkdir -p $$saved; \
+	    for file in $(STAGE_FILES); do cp -p $(TOP_RESULTS)/$$file $$saved/$$file; done; \
+	    touch $$saved/inputs; \
+	  fi; \
+	  $(MAKE) -f $(TOP_ROOT)/flow/mothwort_eq.mk $$target CLOSING_GDS=0; \
+	  rm -f $$saved/*.odb $$saved/*.spef $$saved/*.def $$saved/*.v $$saved/*.sdc; \
+	  touch $$saved/done; \
+	done
+	$(TOP_MAKE) do-gds
+	touch $@
+
+# Release 1.1: buffer every output port by its pin on a copy of the 1.0
+# database, route the changed nets alone, then fill, report and stream it
+ECO_WORK = $(TOP_ROOT)/build/eco_drive
+ECO_RESULTS = $(ECO_WORK)/results/asap7/mothwort_eq/base
+ECO_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_ROOT)/flow/mothwort_eq/config.mk \
+	WORK_HOME=$(ECO_WORK) \
+	NUM_CORES=$(NUM_CORES)
+ECO_FILES = 1_2_yosys.v 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.spef
+ECO_DRIVE_SLEW ?= 70
+ECO_DRIVE_INPUT_SLEW ?= 180
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_ROUTE_MOVABLE ?= 60
+
+eco-drive: $(ECO_RESULTS)/6_eco_drive.done
+
+$(ECO_RESULTS)/6_eco_drive.done: $(TOP_RESULTS)/6_eco.done
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS)
+	cd $(TOP_RESULTS) && cp -p $(ECO_FILES) $(ECO_RESULTS)/
+	$(ECO_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/eco/drive_outputs.tcl RUN_LOG_NAME_STEM=6_0_eco_drive \
+	  ECO_DRIVE_SLEW=$(ECO_DRIVE_SLEW) ECO_DRIVE_INPUT_SLEW=$(ECO_DRIVE_INPUT_SLEW) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_MOVABLE=$(ECO_ROUTE_MOVABLE)
+	$(ECO_MAKE) do-6_report do-gds
 	touch $@

@@ -1,0 +1,35 @@
+# Mothwort-EQ top sign-off configuration, release 1.1
+include = ["signoff/mothwort_eq.limits.toml", "signoff/mothwort_eq.common.toml"]
+
+[files]
+synth = "build/orfs/mothwort_eq/results/asap7/mothwort_eq/base/1_2_yosys.v"
+odb = "build/eco_drive/results/asap7/mothwort_eq/base/6_final.odb"
+gds = "build/eco_drive/results/asap7/mothwort_eq/base/6_final.gds"
+
+# Output drive ECO on the 1.0 database
+# Fill cells are taken out of the rows for the new cells and placed again
+# after routing, so they alone may move or go.
+[frozen]
+start = "build/orfs/mothwort_eq/results/asap7/mothwort_eq/base/6_final.odb"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER*"]
+reason = "release 1.1 adds a buffer by every output pin and repeaters on the wires to it; every other cell, pin and clock wire stays as release 1.0 placed it"
+
+# Closing margins of the top, kept by the ECO
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+# Size of the ECO: at most a buffer and two repeaters an output, and no
+# start cell moved
+[[goal]]
+figure = "cells_added"
+max = 1800
+
+[[goal]]
+figure = "cells_moved"
+max = 0
