@@ -112,7 +112,9 @@ runs are named as in ``design.json`` (``+test=NAME``), model checks are in
      - One shared complex multiplier serves every inverter step; the top is
        budgeted at about 23,000 placed cells with repeaters on their own line.
      - Cell counts per unit of the first synthesis in ``runs/``, and the
-       ``TAPS`` choice made against them.
+       ``TAPS`` choice made against them. The budget proved low: the
+       synthesized top has 45,084 cells and the routed top 60,237, counted
+       by unit and by step in the specification (Top cell count).
    * - R11
      - Payload symbols over all cycles of a slot cannot reach 16 per cycle.
      - medium

@@ -35,7 +35,7 @@ Levels and clocks
      - ``mothwort_eq``
      - 1
      - M1 to M7, M8 and M9 for power only
-     - about 23,000 placed, repeaters and port buffers included
+     - about 60,000 placed (see Top cell count)
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +52,66 @@ Levels and clocks
      - 100 MHz, asynchronous to ``clk``
      - south edge
      - register port
+
+Top cell count
+~~~~~~~~~~~~~~
+
+The plan first budgeted the top at about 23,000 placed cells, from trial
+counts of the LMS engine, distributor and register port at 5 taps. The
+synthesized top has 45,084 cells and the placed and routed top 60,237 (taps
+and fill left out). Every unit's count follows from its RTL, and the placed
+figure adds what the long buses, the port budgets and hold need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - LMS engine (``u_lms``)
+     - 18,569
+   * - Correlator (``u_correlator``)
+     - 13,965
+   * - Inverter with its complex multiplier and reciprocal table (``u_inverter``)
+     - 9,783
+   * - Distributor (``u_distributor``)
+     - 5,259
+   * - Register bank and register port (``u_regbank``, ``u_regport``)
+     - 1,850
+   * - Reset synchronizers and glue
+     - 51
+   * - Sum of the units, each synthesized alone
+     - 49,477
+   * - Synthesized top, flat
+     - 45,084
+   * - Synthesized cells removed at placement (3,391 buffers removed, tie
+       cells added)
+     - -3,381
+   * - Repeaters and resized clones of timing and slew repair, mostly on the
+       windows, the coefficient broadcast and the scan links to the tiles
+     - 12,677
+   * - Port buffers
+     - 1,313
+   * - Hold cells (1,536 HB4 delay cells on the sample registers, 1,690
+       buffers)
+     - 3,226
+   * - Clock tree, trunk and matching stages
+     - 1,282
+   * - Closing stages (port buffers, delay stages, hold and clock buffers)
+     - 36
+   * - Placed and routed top (run Q)
+     - 60,237
+
+The per-unit figures come from a hierarchical synthesis of the release RTL
+with the flow's script, since the flat netlist gives its combinational cells
+no unit. Flat synthesis shares logic across the units and gives 9% fewer
+cells. The placed figures are counted by the names that each step gives its
+cells, on the global routing database of a rebuild of release 1.0, whose
+stages repeat run Q. The trial counts behind the first budget (run record
+"Trial synthesis and the choice of TAPS") put the LMS engine at 13,645 cells
+and the distributor near 2,450, where the final RTL gives 18,569 and 5,259,
+and the budget held the repeaters on their own line. The repeaters follow
+from the buses of the Long buses section, each bit about 510 um to its
+farthest tile.
 
 The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz from the tester, ``scan_en`` and ``scan_mode`` are 1, and no
