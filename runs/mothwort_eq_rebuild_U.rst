@@ -1,0 +1,72 @@
+Release 1.0 rebuilt for the output drive ECO (run U)
+=====================================================
+
+Run U rebuilds the 1.0 database, which the 1.1 ECO starts from, with the
+files of the release commit c0c1691 in a checkout of its own and an empty
+build folder, on this machine (15 cores, 47 GB):
+
+::
+
+    make -k -j 2 top-final signoff-tile JOBS=4
+
+The thread counts are the Makefile's (tile 6, top 8 to global routing and
+12 from detailed routing on). Every figure below that repeats one of run Q
+is equal to it.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Tile
+     - Top
+   * - Synthesis
+     - 1 min 24 s
+     - 2 min 12 s
+   * - Floorplan and grid
+     - 45 s
+     - 55 s
+   * - Placement
+     - 3 min 41 s
+     - 7 min 19 s
+   * - Clock tree and repair
+     - 1 min 10 s
+     - 36 min 3 s
+   * - Global routing and repair
+     - 2 min 52 s
+     - 55 min 40 s
+   * - Detailed routing
+     - 40 min 7 s (23.1 GB)
+     - see below
+   * - Fill, final report
+     - 1 min 14 s
+     - see below
+
+The tile's sign-off ran beside the top's placement and read SIGNOFF PASS,
+27 checks, in 9 min (drc 538 s). The first pass of the top's detailed
+routing ended with 22,033 violations, as in run Q.
+
+Two interruptions
+-----------------
+
+The top's first detailed routing was stopped by the kernel after 22 min
+39 s, out of memory (``Out of memory: Killed process ... (openroad.bin)
+anon-rss:27139780kB``), while two trial routing sessions of about 7 GB each
+ran beside it. Detailed routing of the top needs about 28 GB, so nothing
+else of that size may run beside it.
+
+Starting ``make top-final`` again wrote the tile's timing views anew, since
+the ``views`` target wrote them on every call. The top's synthesis reads
+them, so the top started over from synthesis. The run was stopped in global
+placement: the regenerated synthesis, floorplan and placement inputs had the
+same database hashes as before (``1_2_yosys`` c42f3eef, ``2_4_floorplan_pdn``
+and ``3_2_place_iop`` 5ac9edc0), so the earlier placement, tree and global
+routing results were given new time stamps in their order and detailed
+routing began again from run U's own global routing. Since then the
+Makefile writes the views only when the routed tile is newer than them, each
+closing stage saves its inputs and starts from them again after a cut, and
+every check is stamped against the database that it judged, so that
+``make signoff`` started again on the same build folder continues from its
+last saved stage.

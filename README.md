@@ -23,6 +23,30 @@ of version 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst).
 Version 1.0 is signed off at both levels. Its top is run T: run Q's database
 through the output slew ECO.
 
+Release 1.1, a buffer by every output pin as an ECO on the 1.0 database
+(the specification, Output drive), is written but not yet built on the
+routed 1.0 database, and not signed off:
+
+- In place: the ECO script (`eco/drive_outputs.tcl`), the routing of its
+  changed nets with every other wire held (`eco/route_changed.tcl`), the own
+  check of the output pins (`make output-drive`: at most 100 ps with 10 fF
+  at SS, TT and FF, 224 ps inside the output paths, positive output setup
+  and hold), and the ECO's sign-off configuration
+  (`signoff/mothwort_eq_drive.toml`, `[frozen]` on the 1.0 database).
+  `make signoff` builds the 1.0 database, then the ECO, and signs off the
+  tile, the 1.0 top and the ECO, with the own checks on the 1.1 database.
+- Tried: the ECO's placement and sizing on run U's placed top, without
+  routing (placement estimates): 556 pin buffers (364 BUFx2, 128 BUFx3, 10
+  BUFx4, 21 BUFx4f, 33 BUFx6f), 45 repeaters, worst pin 74.6 ps with 10 fF
+  at SS, worst buffer input 179.0 ps. The routing procedure on copies of the
+  routed tile: 39 port buffers routed in 12 s with every other wire
+  unchanged, where a plain incremental route took 1,110 s and laid 45 other
+  nets again, the clock among them.
+- Not run: the ECO on the routed 1.0 database, its sign-off, the output
+  drive check, the own checks and `make handoff` on 1.1. Run U, the rebuild
+  of the 1.0 database that the ECO starts from, had reached the top's
+  detailed routing (runs/mothwort_eq_rebuild_U.rst).
+
 - Run Q: `make -k -j 2 signoff JOBS=8` on a fresh clone of commit 40f5a42
   with an empty build folder (about 5.5 hours, runs/mothwort_eq_clean_Q.rst)
   rebuilt the tile and the top from synthesis to GDS, ran `signoff` at each
@@ -136,15 +160,28 @@ illegal macros, unconnected supplies), the floorplan and scan check, and the
 proof that the inverter's surviving mutant is equivalent (`make proofs`,
 record in runs/inverter_shift.rst).
 
-`make -k -j 2 signoff JOBS=8` rebuilds both levels from a clean checkout to
-GDS, runs `signoff` at each level and then the design's own checks. It runs
-outside CI and took about 5.5 hours on 15 cores and 47 GB (run Q,
-runs/mothwort_eq_clean_Q.rst); detailed routing of the top needs about 30 GB.
-Thread counts are pinned in the Makefile (tile 6, top 8 to global routing
-and 12 from detailed routing), so that a rebuild repeats its result.
+`make -k -j 4 signoff JOBS=4` rebuilds both levels from a clean checkout to
+GDS, applies the 1.1 ECO to a copy of the 1.0 database, runs `signoff` on the
+tile, the 1.0 top and the ECO, and then the design's own checks on the 1.1
+database. Steps that do not read each other's results run side by side: the
+tile's sign-off, scan shift and the four-state run of the RTL beside the
+top's flow, the 1.0 top's sign-off beside the ECO, and the own checks beside
+the ECO's sign-off. Started again on the same build folder after a cut, it
+continues from the last saved stage: the tile's views are written again only
+for a newer routed tile, each closing stage starts again from its saved
+inputs, and a check that passed on a database is not run again on it. It
+runs outside CI. Run Q took about 5.5 hours on 15 cores and 47 GB
+(runs/mothwort_eq_clean_Q.rst), and a later rebuild of commit c0c1691 had
+not finished after 7.5 hours; run U's stage times are in
+runs/mothwort_eq_rebuild_U.rst, and the whole run at this commit has not
+been timed. Detailed routing of the top needs about 28 GB, so run nothing
+of that size beside it. Thread counts are pinned in the Makefile (tile 6,
+top 8 to global routing and 12 from detailed routing, the ECO 8), so that a
+rebuild repeats its result.
 
 `make handoff` builds the views that chip integration receives into
-`build/handoff` from the routed databases, and reads them back (about 40
+`build/handoff` from the routed databases (the top's of 1.1 unless
+`HANDOFF_TOP_RESULTS` names another), and reads them back (about 40
 minutes at `HANDOFF_THREADS=6`).
 
 | Target | What it does |
@@ -152,8 +189,10 @@ minutes at `HANDOFF_THREADS=6`).
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-final`, `make views` | the tile to GDS, and its abstract and timing views (one corner a session) |
 | `make top-final` | the top to GDS on the routed tile's views, then its closing stages once (`eco-all`: setup ECO, port and clock ECO with routing, setup ECO, hold ECO, output slew ECO) |
-| `make signoff-tile`, `make signoff-top` | `signoff run` at one level |
-| `make scan-shift` | shifts a pattern through every scan chain of the final netlists |
+| `make eco-drive` | release 1.1: a buffer by every output pin on a copy of the 1.0 database, in `build/eco_drive` |
+| `make signoff-tile`, `make signoff-top`, `make signoff-drive` | `signoff run` on the tile, the 1.0 top or the 1.1 top |
+| `make output-drive`, `make output-drive-1.0` | transition at every output pin with 10 fF and the budget loads at SS, TT and FF, slew inside the output paths, output setup and hold, on 1.1 or 1.0 |
+| `make scan-shift` | shifts a pattern through every scan chain of the final netlists (the top's of 1.1) |
 | `make four-state` | four-state run after reset, on the RTL and the final netlists |
 | `make power` | the three power workloads at TT on the extracted final netlists |
 | `make flat-timing`, `make figures` | flat timing across the hierarchy; SLVT share, utilization and port skew |
