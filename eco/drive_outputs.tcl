@@ -52,10 +52,11 @@ proc nearest_free {x y} {
   return $point
 }
 
-puts "Before the ECO, on the final report's parasitics"
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# Time every decision on the placement estimate. The final report's SPEF is
+# left out: once read, the nets that the buffers split kept no estimate, and
+# the wires to the new buffers read as bare pins (28.5 ps at the worst input).
+puts "Before the ECO, on the placement estimate"
+estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

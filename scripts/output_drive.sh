@@ -11,6 +11,7 @@ export DRIVE_SDC=${DRIVE_SDC:-constraints/mothwort_eq.func.sdc}
 export DRIVE_TARGET_LOAD=${DRIVE_TARGET_LOAD:-10}
 export DRIVE_TARGET_SLEW=${DRIVE_TARGET_SLEW:-100}
 export DRIVE_BUDGET_LOADS=${DRIVE_BUDGET_LOADS:-soft_* 5 * 10}
+export DRIVE_STAGE_CELLS=${DRIVE_STAGE_CELLS:-pin_drive* pin_repeater*}
 views=${DRIVE_VIEWS:-build/views}
 threads=${DRIVE_THREADS:-4}
 parallel=${DRIVE_PARALLEL:-1}
@@ -55,7 +56,7 @@ done
 slew_margin=$(setting SLEW_MARGIN)
 [[ $slew_margin =~ ^[0-9]+$ ]] || fail "no SLEW_MARGIN from $config"
 export DRIVE_INTERNAL_LIMIT=$(awk -v limit="$max_transition" -v margin="$slew_margin" 'BEGIN {printf "%g", limit * (1 - margin / 100)}')
-echo "== $DRIVE_ODB with $DRIVE_SPEF, $DRIVE_TARGET_SLEW ps at $DRIVE_TARGET_LOAD fF, $DRIVE_INTERNAL_LIMIT ps inside the paths ($max_transition ps less $slew_margin%)"
+echo "== $DRIVE_ODB with $DRIVE_SPEF, $DRIVE_TARGET_SLEW ps at $DRIVE_TARGET_LOAD fF, $DRIVE_INTERNAL_LIMIT ps in the drive stages ($max_transition ps less $slew_margin%)"
 
 # Run one session with a time limit and a log of its own
 run() {
@@ -92,7 +93,7 @@ wait
 # Both sessions must give it the same transition.
 failed=()
 merged=$DRIVE_OUT/output_drive.csv
-echo "port,corner,load_ff,transition_ps,setup_ps,hold_ps,internal_slew_ps,internal_pin" >"$merged"
+echo "port,corner,load_ff,transition_ps,setup_ps,hold_ps,stage_slew_ps,stage_pin" >"$merged"
 for corner in $corners; do
   for session in $corner.budget $corner.target; do
     if [ "$(cat "$DRIVE_OUT/$session.status" 2>/dev/null)" != 0 ]; then
@@ -130,7 +131,7 @@ done
   echo "database  $DRIVE_ODB"
   echo "spef      $DRIVE_SPEF"
   echo "sdc       $DRIVE_SDC, tile views in $views"
-  echo "limits    $DRIVE_TARGET_SLEW ps at the outputs with $DRIVE_TARGET_LOAD fF, $DRIVE_INTERNAL_LIMIT ps inside the paths"
+  echo "limits    $DRIVE_TARGET_SLEW ps at the outputs with $DRIVE_TARGET_LOAD fF, $DRIVE_INTERNAL_LIMIT ps in the drive stages ($DRIVE_STAGE_CELLS and the driver before them)"
   echo "figures   $merged"
   echo "threads   $threads, $parallel sessions side by side, $(( (SECONDS - started) / 60 )) min $(( (SECONDS - started) % 60 )) s"
   for corner in $corners; do

@@ -174,27 +174,70 @@ foreach line [split $annotation \n] {
 verdict [expr {$listed && ![llength $unannotated]}] \
   "parasitics $session: [expr {[dict size $drivers] - [llength $unannotated]}] of [dict size $drivers] drivers on output paths annotated[sample $unannotated]"
 
+# Collect the pins of each output's drive stage
+# The stage runs back from the port through the pin buffer and repeaters of
+# the output drive ECO (DRIVE_STAGE_CELLS) to the driver before them, whose
+# input is left out. The cells further back were signed off in release 1.0
+# and are only reported.
+set stage_pins [dict create]
+foreach port $outputs {
+  set name [get_full_name $port]
+  set pins {}
+  set net [get_nets -quiet [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    lappend pins {*}[get_pins -quiet -of_objects $net]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set staged 0
+    foreach pattern $::env(DRIVE_STAGE_CELLS) {
+      if {[string match $pattern [get_full_name $cell]]} {
+        set staged 1
+      }
+    }
+    if {!$staged} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  dict set stage_pins $name $pins
+}
+
 # Worst of rise and fall, in ps
 proc worst_slew {object} {
   expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}
 }
 
-# Measure each output's transition and the worst slew inside its paths
-set figures [dict create]
-foreach port $outputs {
-  set name [get_full_name $port]
+# Worst slew over some pins, with the pin
+proc worst_of {pins} {
   set worst 0.0
   set worst_pin ""
-  foreach pin [dict get $cone_pins $name] {
+  foreach pin $pins {
     set value [worst_slew $pin]
     if {$value > $worst} {
       set worst $value
       set worst_pin [get_full_name $pin]
     }
   }
-  dict set figures $name [list [worst_slew $port] $worst $worst_pin]
+  list $worst $worst_pin
+}
+
+# Measure each output's transition and the worst slew in its drive stage and
+# in its whole paths
+set figures [dict create]
+set cone_worst {0.0 "" ""}
+foreach port $outputs {
+  set name [get_full_name $port]
+  dict set figures $name [list [worst_slew $port] {*}[worst_of [dict get $stage_pins $name]]]
+  lassign [worst_of [dict get $cone_pins $name]] value pin
+  if {$value > [lindex $cone_worst 0]} {
+    set cone_worst [list $value $pin $name]
+  }
 }
 puts "Measured [llength $outputs] outputs"
+record [format "info  whole paths %s: worst slew %.1f ps at %s (to %s), not judged" $session {*}$cone_worst]
 
 # Find the outputs that the functional mode holds constant
 # The scan outputs are gated by scan_mode, which the constraints hold low.
@@ -234,7 +277,7 @@ proc number {value} {
   expr {$value eq "" ? "" : [format %.1f $value]}
 }
 set csv [open $out/$session.csv w]
-puts $csv "port,corner,load_ff,transition_ps,setup_ps,hold_ps,internal_slew_ps,internal_pin"
+puts $csv "port,corner,load_ff,transition_ps,setup_ps,hold_ps,stage_slew_ps,stage_pin"
 foreach port $outputs {
   set name [get_full_name $port]
   lassign [dict get $figures $name] transition internal pin
@@ -281,7 +324,7 @@ foreach port $outputs {
     set worst [list $internal $pin $name]
   }
 }
-verdict [expr {$over == 0}] [format "internal slew %s: worst %.1f ps at %s (to %s), %d outputs with a pin over %s ps" \
+verdict [expr {$over == 0}] [format "drive stage slew %s: worst %.1f ps at %s (to %s), %d outputs with a pin over %s ps" \
   $session {*}$worst $over $::env(DRIVE_INTERNAL_LIMIT)]
 
 # Judge the output budgets
