@@ -38,14 +38,21 @@ routed 1.0 database, and not signed off:
 - Tried: the ECO's placement and sizing on run U's placed top, without
   routing (placement estimates): 556 pin buffers (364 BUFx2, 128 BUFx3, 10
   BUFx4, 21 BUFx4f, 33 BUFx6f), 45 repeaters, worst pin 74.6 ps with 10 fF
-  at SS, worst buffer input 179.0 ps. The routing procedure on copies of the
+  at SS, worst buffer input 179.0 ps. These figures are estimates. The routing procedure on copies of the
   routed tile: 39 port buffers routed in 12 s with every other wire
   unchanged, where a plain incremental route took 1,110 s and laid 45 other
   nets again, the clock among them.
-- Not run: the ECO on the routed 1.0 database, its sign-off, the output
-  drive check, the own checks and `make handoff` on 1.1. Run U, the rebuild
-  of the 1.0 database that the ECO starts from, had reached the top's
-  detailed routing (runs/mothwort_eq_rebuild_U.rst).
+- The own check on run U's routed top before the closing stages, which
+  equals run Q's: 331.1 ps at `soft_data[484]` with 5 fF at SS, as run Q,
+  and 389.0 ps with 10 fF; 284 of 556 outputs over 100 ps at SS. It fails,
+  as the database that the ECO mends should
+  (runs/mothwort_eq_drive_trial_U.rst).
+- Not run: the ECO with its routing on the routed 1.0 database (a trial's
+  routing session, 15 GB, was stopped out of memory beside the 1.0 closing
+  stages), its sign-off, the output drive check on 1.1, the own checks and
+  `make handoff` on 1.1. Run U, the rebuild of the 1.0 database that the
+  ECO starts from, had reached the closing stages
+  (runs/mothwort_eq_rebuild_U.rst).
 
 - Run Q: `make -k -j 2 signoff JOBS=8` on a fresh clone of commit 40f5a42
   with an empty build folder (about 5.5 hours, runs/mothwort_eq_clean_Q.rst)
