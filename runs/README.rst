@@ -256,6 +256,18 @@ leave out taps unless stated.
      - 0 (router, run Q's wires), DRC clean
      - 602.64 x 301.32 um L, 60,237 top cells
      - mothwort_eq_outputs_T.rst, mothwort_eq_signoff_T.txt, handoff_T.rst
+   * - Top, run U, 1.0 rebuilt for the output drive ECO
+     - e4b7636
+     - commit c0c1691 rebuilt in a checkout of its own; tile sign-off PASS;
+       the top's detailed routing stopped once out of memory and run again;
+       own output drive check and the ECO's placement tried on its results
+     - +13.5 (before the closing stages, on the final SPEF)
+     - not judged
+     - -2.8 (FF, the same reading)
+     - 0
+     - 22,033 after the first pass, as run Q
+     - 602.64 x 301.32 um L
+     - mothwort_eq_rebuild_U.rst, mothwort_eq_drive_trial_U.rst
    * - Top, run S (stopped)
      - e4b7636
      - run P's filled database, a fourth port ECO round (corrected views,
