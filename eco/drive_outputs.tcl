@@ -52,13 +52,9 @@ proc nearest_free {x y} {
   return $point
 }
 
-# Time every decision on the placement estimate. The final report's SPEF is
-# left out: once read, the nets that the buffers split kept no estimate, and
-# the wires to the new buffers read as bare pins (28.5 ps at the worst input).
-puts "Before the ECO, on the placement estimate"
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Time the decisions on the placement estimate, made only after the edits,
+# since an estimate made before global_route -start_incremental stops
+# insert_buffer (EST-0104)
 
 # Open the routing and free the rows
 global_route -start_incremental

@@ -47,11 +47,19 @@ vertical inner edge stand in the rows at the edge's end of each channel,
 since the tiles' halos leave no row beside them.
 
 On the routed database before the closing stages, the same sizes came out,
-with at most 1.4 um of displacement, but no repeater: the script had read
-the final report's SPEF before the edits, and the nets that the buffers
-split then kept no estimate, so the wires to the new buffers read as bare
-pins (28.5 ps at the worst input). The script now times every decision on
-the placement estimate alone (commit 6c8b0e3).
+with at most 1.4 um of displacement, but no repeater: the wires to the new
+buffers read as bare pins (28.5 ps at the worst input). The script had read
+the final report's SPEF before the edits, and commit 6c8b0e3 left it out,
+with an estimate before the edits instead. On run U's final 1.0 database
+that version stopped at the first ``insert_buffer`` (``[ERROR EST-0104]
+inconsistent parasitics state``), because the estimate came before
+``global_route -start_incremental``; the estimate now comes after the edits
+only. Run again so, the ECO read the same 28.5 ps at the buffer inputs, so
+the SPEF was not the cause: with the incremental global routing open, the
+placement estimate gives the new nets no wire. The repeater decision
+therefore does not work on a routed database yet and must be remade, for
+example from the wire length between the driver and the new buffer. That
+run went on to its routing without repeaters.
 
 Routing
 -------
