@@ -47,12 +47,16 @@ routed 1.0 database, and not signed off:
   and 389.0 ps with 10 fF; 284 of 556 outputs over 100 ps at SS. It fails,
   as the database that the ECO mends should
   (runs/mothwort_eq_drive_trial_U.rst).
-- Not run: the ECO with its routing on the routed 1.0 database (a trial's
-  routing session, 15 GB, was stopped out of memory beside the 1.0 closing
-  stages), its sign-off, the output drive check on 1.1, the own checks and
-  `make handoff` on 1.1. Run U, the rebuild of the 1.0 database that the
-  ECO starts from, had reached the closing stages
-  (runs/mothwort_eq_rebuild_U.rst).
+- Run V, the ECO on run U's final 1.0 database (35 min 38 s): 556 pin
+  buffers, 1,112 nets routed with 0 violations and every other net's wires
+  kept. With 10 fF the worst output pin is now 78.5 ps at SS (1.0: 367.8 ps),
+  none over 100 ps at SS, TT or FF, and output setup (+102.5 ps) and hold
+  (+55.5 ps) stay positive. It misses the flow's 224 ps at the inputs of 18
+  pin buffers at SS (304.9 ps at worst), since the ECO placed no repeater:
+  with incremental global routing open, its estimate gave the new wires no
+  length (runs/mothwort_eq_drive_V.rst). That decision must be remade.
+- Not run: `signoff` on 1.1, the own checks other than the output drive,
+  and `make handoff` on 1.1.
 
 - Run Q: `make -k -j 2 signoff JOBS=8` on a fresh clone of commit 40f5a42
   with an empty build folder (about 5.5 hours, runs/mothwort_eq_clean_Q.rst)
