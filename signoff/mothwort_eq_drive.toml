@@ -7,12 +7,9 @@ odb = "build/eco_drive/results/asap7/mothwort_eq/base/6_final.odb"
 gds = "build/eco_drive/results/asap7/mothwort_eq/base/6_final.gds"
 
 # Output drive ECO on the 1.0 database
-# Fill cells are taken out of the rows for the new cells and placed again
-# after routing, so they alone may move or go.
 [frozen]
 start = "build/orfs/mothwort_eq/results/asap7/mothwort_eq/base/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
 reason = "release 1.1 adds a buffer by every output pin and repeaters on the wires to it; every other cell, pin and clock wire stays as release 1.0 placed it"
 
 # Closing margins of the top, kept by the ECO
