@@ -97,10 +97,37 @@ by side, 1 min 9 s) and on the 1.0 database, tables by
      - 0
      - 0
 
+Sign-off, frozen and routing
+----------------------------
+
+``signoff run signoff/mothwort_eq_drive.toml --only frozen,routing`` on run
+V: the frozen comparison holds logic, pins, pin order, outline, clock tree
+and placement (cells added 556, removed 0, resized 0, moved 0; nets routed
+again 1,112); its only failure was the exception for fill cells, which
+matched no change and has been taken out of the configuration. The routing
+check finds 8 markers of two end-of-line rules on M4 and M5 between two
+held nets and two new ones:
+
+::
+
+    fail rules/Lef58EolKeepOut/M4: 3 ...: net31833 and pin_drive_net_19341161 at 402.626 63.792 um, ...
+    fail rules/Lef58EolKeepOut/M5: 3 ...: net39350 and pin_drive_net_13641104 at 505.584 94.873 um, ...
+    fail rules/Lef58SpacingEndOfLine/M4: 1 ...
+    fail rules/Lef58SpacingEndOfLine/M5: 1 ...
+
+The second routing session reads the held nets as special wires, and the
+router does not apply these end-of-line rules between a special wire and
+a new one, so it reported 0 violations. Those nets must be released for
+the router (the procedure's movable list) or the held wires given as
+ordinary fixed wires.
+
+Outcome
+-------
+
 The transition target is met at every corner, and the output budgets keep
 their margins. The drive stage misses the flow's 224 ps at the inputs of 18
 pin buffers at SS, since the long wires from the 1.0 drivers were not
 repeated; the worst, 304.9 ps, is also over the 288.8 ps that the 1.0 paths
 reached. The repeater decision must be remade before this database can be
-release 1.1. Not run on it: ``signoff``, the other own checks and ``make
-handoff``.
+release 1.1, and so must the 8 routing markers. Not run on it: the rest of
+``signoff``, the other own checks and ``make handoff``.

@@ -55,8 +55,11 @@ routed 1.0 database, and not signed off:
   pin buffers at SS (304.9 ps at worst), since the ECO placed no repeater:
   with incremental global routing open, its estimate gave the new wires no
   length (runs/mothwort_eq_drive_V.rst). That decision must be remade.
-- Not run: `signoff` on 1.1, the own checks other than the output drive,
-  and `make handoff` on 1.1.
+  Sign-off's frozen check holds logic, pins, clock tree and placement (556
+  cells added, none moved), and its routing check finds 8 end-of-line
+  markers between held and new wires, which the routing session did not see.
+- Not run: the rest of `signoff` on 1.1, the own checks other than the
+  output drive, and `make handoff` on 1.1.
 
 - Run Q: `make -k -j 2 signoff JOBS=8` on a fresh clone of commit 40f5a42
   with an empty build folder (about 5.5 hours, runs/mothwort_eq_clean_Q.rst)
