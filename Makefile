@@ -139,12 +139,15 @@ ECO_RESULTS = build/eco_drive/results/asap7/mothwort_eq/base
 eco-drive: top-final
 	$(MAKE) -f flow/mothwort_eq.mk eco-drive NUM_CORES=$(ECO_CORES)
 
-# Run a check once on its database: a stamp newer than the database marks a
-# pass, so that make signoff started again after a cut skips what passed
+# Run a check once on its inputs: a stamp newer than every file of the first
+# argument marks a pass, so that make signoff started again after a cut skips
+# what passed. A sign-off names the GDS too, which the flow writes after the
+# database, and a top's sign-off the tile's stamp, since its levels check
+# reads the tile's sign-off of the same GDS.
 STAMPS = build/stamps
 define once
 	@mkdir -p $(STAMPS)
-	@if [ -f $(STAMPS)/$@ ] && [ $(STAMPS)/$@ -nt $(1) ]; then \
+	@if [ -f $(STAMPS)/$@ ] && ls $(1) >/dev/null 2>&1 && [ -z "$$(find $(1) -newer $(STAMPS)/$@)" ]; then \
 	  echo "$@: passed before on $(1)"; \
 	else \
 	  rm -f $(STAMPS)/$@ && $(2) && touch $(STAMPS)/$@; \
@@ -154,13 +157,13 @@ endef
 # Sign-off of the tile, of the 1.0 top and of the 1.1 ECO
 # The top's sign-off reads the tile's own power from the tile's run.
 signoff-tile: tile-final
-	$(call once,$(TILE_RESULTS)/6_final.odb,signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j $(JOBS))
+	$(call once,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds,signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j $(JOBS))
 
 signoff-top: top-final signoff-tile
-	$(call once,$(TOP_RESULTS)/6_final.odb,signoff run signoff/mothwort_eq.toml --out build/signoff/mothwort_eq -j $(JOBS))
+	$(call once,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(STAMPS)/signoff-tile,signoff run signoff/mothwort_eq.toml --out build/signoff/mothwort_eq -j $(JOBS))
 
 signoff-drive: eco-drive signoff-tile
-	$(call once,$(ECO_RESULTS)/6_final.odb,signoff run signoff/mothwort_eq_drive.toml --out build/signoff/mothwort_eq_drive -j $(JOBS))
+	$(call once,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(STAMPS)/signoff-tile,signoff run signoff/mothwort_eq_drive.toml --out build/signoff/mothwort_eq_drive -j $(JOBS))
 
 # Scan chains shifted on the final netlists, the tile's beside the top's flow
 scan-shift: scan-shift-tile scan-shift-top

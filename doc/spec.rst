@@ -957,13 +957,22 @@ that the kit's cells take at an input. Release 1.1 is an ECO on a copy of the
    tiles. The new cells alone are legalized, every 1.0 cell locked.
 2. Each buffer is sized, from BUFx2 up to BUFx8, for at most 70 ps at its
    pin at SS with 10 fF, on the placement estimate.
-3. Where the wire from the 1.0 driver to the new buffer leaves more than
-   180 ps at the buffer's input, a BUFx4 repeater goes into the free row
-   nearest the wire's middle, in up to three rounds. The flow's slew margin
-   is 224 ps (30% under the kit's 320 ps).
-4. The nets of the new cells are routed again with every other wire held as
-   it is, then the rows are filled and the final report and GDS are made as
-   the flow's own stages make them.
+3. Where the wire from the 1.0 driver to a new cell leaves more than 140 ps
+   at the cell's input on the placement estimate, a BUFx4 repeater goes into
+   the free row nearest the wire's middle, in up to three rounds. The flow's
+   slew margin is 224 ps (30% under the kit's 320 ps); the 84 ps between
+   them cover the estimate's error on wires that detour, which on the first
+   routed build of the ECO (run V, without repeaters) read up to 95 ps under
+   the extraction.
+4. The estimates of steps 2 and 3 are made in sessions of their own on a
+   copy of the ECO's database, since the ECO's session, with the global
+   routing open for the change, does not time the wires to the new cells.
+5. The nets of the new cells are routed again with every other wire held as
+   it is. The router's checker then reads the new wires beside the held ones
+   over the whole region of the change; a held net that it names beside a
+   new one is freed and the new net is routed again, in up to three rounds.
+   Then the rows are filled and the final report and GDS are made as the
+   flow's own stages make them.
 
 The ECO's targets, measured by ``make output-drive`` on its extracted
 layout, are a transition of at most 100 ps at every output pin with 10 fF at

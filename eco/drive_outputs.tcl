@@ -18,11 +18,6 @@ set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8}
 set repeater_cell BUFx4_ASAP7_75t_L
 set test_load 10
 
-# Worst transition at a pin or port over both edges, in ps
-proc worst_slew {object} {
-  expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}
-}
-
 # Centre of a box in microns
 proc box_centre {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -52,9 +47,12 @@ proc nearest_free {x y} {
   return $point
 }
 
-# Time the decisions on the placement estimate, made only after the edits,
-# since an estimate made before global_route -start_incremental stops
-# insert_buffer (EST-0104)
+# Every timing decision is made on the placement estimate of a session of its
+# own (eco/drive_estimate.tcl): on run U's routed database, with the
+# incremental global routing open, this session's estimate gave the wire from
+# each driver to its pin buffer no load (28.5 ps at every buffer input), and
+# insert_buffer stopped with EST-0104 once an estimate had been made here,
+# before global_route -start_incremental or after it.
 
 # Open the routing and free the rows
 global_route -start_incremental
@@ -100,45 +98,66 @@ proc legalize {existing} {
 }
 legalize $existing
 
-# Size each pin buffer for the target load at the slow corner
-set_load $test_load [get_ports -filter "direction == output"]
-estimate_parasitics -placement
-set resized 0
-foreach item $ports {
-  lassign $item name buffer
-  set port [get_ports $name]
-  foreach size $sizes {
-    replace_cell $buffer ${size}_ASAP7_75t_L
-    if {[worst_slew $port] <= $pin_slew_target} {
-      break
-    }
+# Time the new cells on the placement estimate in a session of its own
+# (eco/drive_estimate.tcl), in one of its modes; returns its dictionary
+proc estimate {mode} {
+  set work $::env(RESULTS_DIR)
+  write_db $work/6_0_drive_estimate.odb
+  set file $::env(OBJECTS_DIR)/drive_estimate_$mode.txt
+  file delete -force $file
+  set log $::env(LOG_DIR)/6_0_drive_estimate_$mode.log
+  set command [list env ECO_ESTIMATE_MODE=$mode ECO_ESTIMATE_FILE=$file ECO_ESTIMATE_LOAD=$::test_load \
+    ECO_ESTIMATE_SIZES=$::sizes ECO_ESTIMATE_TARGET=$::pin_slew_target \
+    openroad -exit -no_init -no_splash -threads [ord::thread_count] \
+    $::env(PROJECT_ROOT)/eco/drive_estimate.tcl]
+  if {[catch {exec {*}$command >& $log} message]} {
+    error "the estimate session ($mode) failed, see $log: $message"
   }
-  puts [format "Pin buffer %s for %s: %s, %.1f ps with %s fF" $buffer $name $size [worst_slew $port] $test_load]
+  set channel [open $file r]
+  set result [read $channel]
+  close $channel
+  file delete $work/6_0_drive_estimate.odb
+  return $result
+}
+
+# Size each pin buffer for the test load at the slow corner
+set sizing [dict get [estimate size] sizes]
+if {[dict size $sizing] != [llength $ports]} {
+  error "the estimate sized [dict size $sizing] pin buffers, not [llength $ports]"
+}
+foreach {buffer choice} $sizing {
+  lassign $choice size slew name
+  replace_cell $buffer ${size}_ASAP7_75t_L
+  puts [format "Pin buffer %s for %s: %s, %.1f ps with %s fF" $buffer $name $size $slew $test_load]
 }
 legalize $existing
-estimate_parasitics -placement
 
-# Repeat the wire from the old driver to each pin buffer where the buffer's
-# input is over its slew target, in the free row nearest to the middle
+# Repeat the wire from the old driver to each new cell where the cell's input
+# is over its slew target, in the free row nearest to the middle
 set repeaters 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {1} {incr round} {
+  set inputs [dict get [estimate target] inputs]
+  if {[dict size $inputs] != [llength $ports] + $repeaters} {
+    error "the estimate timed [dict size $inputs] new cells, not [expr {[llength $ports] + $repeaters}]"
+  }
   set added 0
-  foreach item $ports {
-    lassign $item name buffer
-    set input [get_pins $buffer/A]
-    set slew [worst_slew $input]
+  foreach {cell slew} $inputs {
     if {$slew <= $input_slew_target} {
       continue
     }
+    if {$round > 3} {
+      error [format "%s/A is still at %.1f ps after three rounds of repeaters" $cell $slew]
+    }
+    set input [get_pins $cell/A]
     set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
     set driver_instance [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     lassign [box_centre [$driver_instance getBBox]] x0 y0
-    lassign [box_centre [[$block findInst $buffer] getBBox]] x1 y1
+    lassign [box_centre [[$block findInst $cell] getBBox]] x1 y1
     set location [nearest_free [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     set repeater [get_full_name [insert_buffer -buffer_cell $repeater_cell -load_pins $input -location $location \
       -buffer_name pin_repeater_$repeaters -net_name pin_repeater_net_$repeaters]]
-    puts [format "Repeater %s for %s: %.1f ps at %s, placed at (%.1f, %.1f)" \
-      $repeater $name $slew $buffer {*}$location]
+    puts [format "Repeater %s before %s: %.1f ps at its input, placed at (%.1f, %.1f)" \
+      $repeater $cell $slew {*}$location]
     incr repeaters
     incr added
   }
@@ -146,26 +165,27 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   legalize $existing
-  estimate_parasitics -placement
 }
 
 # Report the new cells' pins and the port budgets on the placement estimate
 set worst_input 0
-set worst_pin 0
-foreach item $ports {
-  lassign $item name buffer
-  set worst_input [expr {max($worst_input, [worst_slew [get_pins $buffer/A]])}]
-  set worst_pin [expr {max($worst_pin, [worst_slew [get_ports $name]])}]
+foreach {cell slew} $inputs {
+  set worst_input [expr {max($worst_input, $slew)}]
 }
-puts [format "Estimate with %s fF: worst pin transition %.1f ps, worst pin buffer input %.1f ps" \
+set worst_pin 0
+foreach {port slew} [dict get [estimate target] pins] {
+  set worst_pin [expr {max($worst_pin, $slew)}]
+}
+puts [format "Estimate with %s fF: worst pin transition %.1f ps, worst new cell input %.1f ps" \
   $test_load $worst_pin $worst_input]
-read_sdc $::env(TOP_SDC_FILE)
-estimate_parasitics -placement
+set budget [estimate budget]
 set setup_worst 1e9
 set hold_worst 1e9
-foreach port [get_ports -filter "direction == output"] {
-  set setup_worst [expr {min($setup_worst, [get_property $port slack_max])}]
-  set hold_worst [expr {min($hold_worst, [get_property $port slack_min])}]
+foreach {port slack} [dict get $budget setup] {
+  set setup_worst [expr {min($setup_worst, $slack)}]
+}
+foreach {port slack} [dict get $budget hold] {
+  set hold_worst [expr {min($hold_worst, $slack)}]
 }
 puts [format "Estimate with the budgets: output setup %.1f ps, output hold %.1f ps" $setup_worst $hold_worst]
 if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {

@@ -11,45 +11,48 @@ set route_changed_script [file normalize [info script]]
 # back into this session, copied item by item. A FIXED wire type holds nets
 # too, but the router then found thousands of violations in such a cut copy.
 #
+# The router does not apply every end-of-line rule between a special wire and
+# a new one: run V's routing session read 0 violations where sign-off found 8
+# end-of-line markers between held and new wires. So once the new wires are
+# back, the router's checker runs in a third session on the whole database,
+# over the box of the changed nets' guides; the held nets that it names beside
+# a changed net become movable, and the changed nets that it names are routed
+# again, up to three rounds. Markers between held nets alone stand in the
+# database as it came and are not counted, nor are markers on one net alone
+# (see route_changed_check).
+#
 # Call global_route -start_incremental before the edits, and route the nets
 # before the fill goes back. A held wire can cover every access point of a new
 # cell's pin; the nets named in such violations are then laid again, up to
 # movable_limit of them, and with the default of 0 the procedure stops instead.
-proc route_changed_nets {nets {movable_limit 0}} {
+
+# Run one of this script's sessions on a database written for it
+proc route_changed_session {work kind log} {
+  set command [list env ROUTE_CHANGED_WORK=$work ROUTE_CHANGED_KIND=$kind openroad -exit -no_init \
+    -no_splash -threads [ord::thread_count] $::route_changed_script]
+  set channel [open $log w]
+  set pipe [open |[list {*}$command 2>@1] r]
+  while {[gets $pipe line] >= 0} {
+    puts $channel $line
+    if {[regexp {route_changed|DRT-0195|DRT-0199|ERROR|Error} $line]} {
+      puts $line
+    }
+  }
+  close $channel
+  if {[catch {close $pipe}]} {
+    error "route_changed_nets: the $kind session failed, see $log"
+  }
+}
+
+# Route the named nets in the second session, the movable ones free too;
+# returns the session's result and the movable nets, with the held nets that
+# the remaining violations named added to them
+proc route_changed_route {work names movable movable_limit round} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set work [file join $::env(OBJECTS_DIR) route_changed]
-  file mkdir $work
-  set start [clock seconds]
-
-  # Take the changed nets' wires off
-  set names {}
-  foreach net $nets {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      error "route_changed_nets: [$net getName] is a supply or special net"
-    }
-    lappend names [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "route_changed_nets: [llength $names] nets to route"
-
-  # Route them globally
-  global_route -end_incremental
-  foreach net $nets {
-    if {[llength [$net getGuides]] == 0} {
-      error "route_changed_nets: [$net getName] has no routing guides"
-    }
-  }
-
-  # Route them in detail in a copy of the database
   set file [open $work/nets.txt w]
   puts $file [join $names \n]
   close $file
   write_db $work/held.odb
-  set movable {}
   set attempt 0
   while {1} {
     incr attempt
@@ -57,21 +60,9 @@ proc route_changed_nets {nets {movable_limit 0}} {
     puts $file [join $movable \n]
     close $file
     file delete -force $work/wires.txt $work/drc.rpt
-    puts "route_changed_nets: detailed routing in a second session, log $work/route_$attempt.log"
-    set command [list env ROUTE_CHANGED_WORK=$work openroad -exit -no_init -no_splash \
-      -threads [ord::thread_count] $::route_changed_script]
-    set log [open $work/route_$attempt.log w]
-    set pipe [open |[list {*}$command 2>@1] r]
-    while {[gets $pipe line] >= 0} {
-      puts $log $line
-      if {[regexp {route_changed|DRT-0195|DRT-0199|ERROR|Error} $line]} {
-        puts $line
-      }
-    }
-    close $log
-    if {[catch {close $pipe}]} {
-      error "route_changed_nets: the routing session failed, see $work/route_$attempt.log"
-    }
+    set log $work/route_${round}_$attempt.log
+    puts "route_changed_nets: detailed routing in a second session, log $log"
+    route_changed_session $work route $log
     set file [open $work/wires.txt r]
     set result [read $file]
     close $file
@@ -99,7 +90,15 @@ proc route_changed_nets {nets {movable_limit 0}} {
     lappend movable {*}$blockers
     puts "route_changed_nets: routing again with these nets movable: $movable"
   }
+  file delete $work/held.odb
+  return [list $result $movable]
+}
 
+# Copy the routed wires into this session; returns the nets other than the
+# changed ones whose wires changed
+proc route_changed_copy {result changed} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
   # Create the block vias that the router made
   foreach {name boxes} [dict get $result vias] {
     if {[$block findVia $name] ne "NULL"} {
@@ -127,7 +126,9 @@ proc route_changed_nets {nets {movable_limit 0}} {
       if {$present eq $raw} {
         continue
       }
-      lappend moved $name
+      if {$name ni $changed} {
+        lappend moved $name
+      }
       odb::dbWire_destroy $wire
     }
     $encoder begin [odb::dbWire_create $net]
@@ -168,6 +169,157 @@ proc route_changed_nets {nets {movable_limit 0}} {
     }
   }
 
+  return $moved
+}
+
+# Check the changed nets' wires with the router's checker in a session of its
+# own, over the box of their guides with 2 um around it; returns the nets named
+# in each marker that names one of the given nets and another net. Markers on
+# one net alone are listed in the log and not returned: the checker reads
+# such markers on the released 1.0 database too (on nets that sign-off's
+# routing and DRC checks pass), and three rounds of routing again in the
+# first attempt of run W left them where they were.
+proc route_changed_check {work nets ours round} {
+  set block [ord::get_db_block]
+  set box {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {$box eq ""} {
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } else {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {min($x1, [$rect xMin])}] [expr {min($y1, [$rect yMin])}] \
+          [expr {max($x2, [$rect xMax])}] [expr {max($y2, [$rect yMax])}]]
+      }
+    }
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  lassign $box x1 y1 x2 y2
+  set file [open $work/check_box.txt w]
+  puts $file [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  close $file
+  file delete -force $work/check.rpt
+  write_db $work/checked.odb
+  route_changed_session $work check $work/check_$round.log
+  file delete $work/checked.odb
+  if {![file exists $work/check.rpt]} {
+    error "route_changed_nets: the checker wrote no report, see $work/check_$round.log"
+  }
+  set file [open $work/check.rpt r]
+  set text [read $file]
+  close $file
+  set markers {}
+  set alone {}
+  set count 0
+  foreach line [split $text \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+      continue
+    }
+    if {![string match "srcs:*" [string trim $line]]} {
+      continue
+    }
+    set named {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $named} {
+        lappend named $name
+      }
+    }
+    foreach name $named {
+      if {$name in $ours} {
+        if {[llength $named] > 1} {
+          lappend markers $named
+        } else {
+          lappend alone $name
+        }
+        break
+      }
+    }
+  }
+  puts "route_changed_nets: the checker found $count markers in the box, [llength $markers] of them between\
+    a changed or laid net and another net, [llength $alone] on one changed or laid net alone\
+    ([lsort -unique $alone])"
+  return $markers
+}
+
+proc route_changed_nets {nets {movable_limit 0}} {
+  set block [ord::get_db_block]
+  set work [file join $::env(OBJECTS_DIR) route_changed]
+  file mkdir $work
+  set start [clock seconds]
+
+  # Take the changed nets' wires off
+  set names {}
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      error "route_changed_nets: [$net getName] is a supply or special net"
+    }
+    lappend names [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route_changed_nets: [llength $names] nets to route"
+
+  # Route them globally
+  global_route -end_incremental
+  foreach net $nets {
+    if {[llength [$net getGuides]] == 0} {
+      error "route_changed_nets: [$net getName] has no routing guides"
+    }
+  }
+
+  # Route them in detail in a copy of the database, copy the wires back and
+  # check them against every other wire; route again the nets that the
+  # checker names
+  set movable {}
+  set moved {}
+  set route $names
+  for {set round 1} {1} {incr round} {
+    lassign [route_changed_route $work $route $movable $movable_limit $round] result movable
+    foreach name [route_changed_copy $result $names] {
+      if {$name ni $moved} {
+        lappend moved $name
+      }
+    }
+    set markers [route_changed_check $work $nets [concat $names $moved] $round]
+    if {[llength $markers] == 0} {
+      break
+    }
+    set route {}
+    set blockers {}
+    foreach named $markers {
+      foreach name $named {
+        set net [$block findNet $name]
+        if {$name in $names || $name in $moved} {
+          if {$name ni $route} {
+            lappend route $name
+          }
+        } elseif {$net ne "NULL" && $name ni $movable && $name ni $blockers
+                  && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          lappend blockers $name
+        }
+      }
+    }
+    puts "route_changed_nets: round $round leaves [llength $markers] markers on the nets {$route},\
+      beside the held nets {$blockers}"
+    if {$round == 3} {
+      error "route_changed_nets: [llength $markers] markers remain after three rounds, see $work/check.rpt"
+    }
+    if {[llength $movable] + [llength $blockers] > $movable_limit} {
+      error "route_changed_nets: more than $movable_limit held nets would have to move, see $work/check.rpt"
+    }
+    lappend movable {*}$blockers
+    foreach name $route {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+
   # Check that a wire reaches every pin of the changed nets
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -204,8 +356,6 @@ proc route_changed_nets {nets {movable_limit 0}} {
     error "route_changed_nets: no wire reaches the pins $open"
   }
 
-  file delete $work/held.odb
-
   # Check the antenna rules
   set antennas [check_antennas]
   if {$antennas > 0} {
@@ -215,8 +365,20 @@ proc route_changed_nets {nets {movable_limit 0}} {
     again ($moved), [expr {[clock seconds] - $start}] s"
 }
 
+# Third session: the router's checker over the changed nets' box, on the
+# whole database as it stands
+if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "check"} {
+  set work $::env(ROUTE_CHANGED_WORK)
+  read_db $work/checked.odb
+  set file [open $work/check_box.txt r]
+  set box [string trim [read $file]]
+  close $file
+  drt::check_drc -box $box -output_file $work/check.rpt
+  puts "route_changed: checked the box $box"
+}
+
 # Second session: route the changed nets with every other wire held
-if {[info exists ::env(ROUTE_CHANGED_WORK)]} {
+if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "route"} {
   set work $::env(ROUTE_CHANGED_WORK)
   read_db $work/held.odb
   set block [ord::get_db_block]

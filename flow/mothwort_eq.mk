@@ -125,7 +125,12 @@ ECO_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES)
 ECO_FILES = 1_2_yosys.v 6_1_fill.odb 6_1_fill.sdc 6_final.sdc
 ECO_DRIVE_SLEW ?= 70
-ECO_DRIVE_INPUT_SLEW ?= 180
+# Repeaters go where a new cell's input is over this on the placement
+# estimate, 84 ps inside the flow's slew margin of 224 ps: on run V's
+# extraction the estimate read up to 95 ps low on detoured wires (165 ps
+# estimated, 260 ps extracted), and no buffer input estimated at 140 ps or
+# less was over 186 ps
+ECO_DRIVE_INPUT_SLEW ?= 140
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_ROUTE_MOVABLE ?= 60

@@ -39,10 +39,33 @@ Stage times
      - 55 min 40 s
    * - Detailed routing
      - 40 min 7 s (23.1 GB)
-     - see below
+     - 1 h 32 min 14 s (31.6 GB peak), second attempt
    * - Fill, final report
      - 1 min 14 s
-     - see below
+     - about 6 min
+   * - Closing stages: port and clock ECO
+     -
+     - about 64 min
+   * - Closing stages: setup ECO
+     -
+     - about 7 min
+   * - Closing stages: hold ECO
+     -
+     - about 7 min
+   * - Closing stages: output slew ECO
+     -
+     - about 8 min
+   * - Final report and GDS
+     -
+     - 6 min 37 s
+
+The detailed routing time is the log's; the fill, first report and closing
+stage times are read from the times at which their logs ended (detailed
+routing 12:30, closing stages 13:40, 13:47, 13:54 and 14:02, final report
+14:09 and GDS 14:09), since those stages run as ``make run`` scripts that
+print no time of their own. The second detailed routing started at 10:58
+and the top's GDS was written at 14:09: 3 h 11 min from detailed routing to
+the 1.0 database.
 
 The tile's sign-off ran beside the top's placement and read SIGNOFF PASS,
 27 checks, in 9 min (drc 538 s). The first pass of the top's detailed
