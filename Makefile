@@ -193,7 +193,7 @@ flat-timing: eco-drive
 	$(call once,$(ECO_RESULTS)/6_final.odb,FLAT_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/flat_timing.sh)
 
 figures: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.odb,FIGURES_TOP_ODB=$(ECO_RESULTS)/6_final.odb scripts/design_figures.sh)
+	$(call once,$(ECO_RESULTS)/6_final.odb,FIGURES_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/design_figures.sh)
 
 # Transition, slew and budgets at the top's output pins, on the 1.1 database
 # and, for the comparison, on the 1.0 database

@@ -26,3 +26,18 @@ mothwort_eq,setup_slack_ns,0.013506
 mothwort_eq,synth_cells,45084
 mothwort_eq,timed_endpoints,35252
 mothwort_eq,wire_length_um,1.14923e+06
+mothwort_eq_drive,bench_symbols_per_cycle,16
+mothwort_eq_drive,bench_training_cycles,35
+mothwort_eq_drive,cell_area_um2,7838.35
+mothwort_eq_drive,core_area_um2,179640
+mothwort_eq_drive,die_area_um2,181587
+mothwort_eq_drive,excepted_endpoints,6362
+mothwort_eq_drive,exceptions,24
+mothwort_eq_drive,hold_slack_ns,0.002968
+mothwort_eq_drive,max_delays_ns,11
+mothwort_eq_drive,period_ns,1
+mothwort_eq_drive,power_mw,208.3
+mothwort_eq_drive,setup_slack_ns,0.013506
+mothwort_eq_drive,synth_cells,45084
+mothwort_eq_drive,timed_endpoints,35252
+mothwort_eq_drive,wire_length_um,1.15303e+06

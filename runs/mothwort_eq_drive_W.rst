@@ -1,0 +1,194 @@
+Output drive ECO with repeaters and a routing check (run W)
+===========================================================
+
+Run W is ``make -f flow/mothwort_eq.mk eco-drive NUM_CORES=8`` on run U's
+final 1.0 database, after the two faults of run V (run record "Output drive
+ECO on run U's 1.0 database (run V)") were mended:
+
+- Repeaters. Every timing decision of the ECO is now made in a session of its
+  own (``eco/drive_estimate.tcl``) on a copy of the ECO's database: the
+  sizing of the pin buffers, the input transition of each new cell, and the
+  output budgets. In the ECO's own session, with the incremental global
+  routing open, the placement estimate gave each driver's wire to its pin
+  buffer no load (28.5 ps at every buffer input in run V), and insert_buffer
+  stopped with EST-0104 once an estimate had been made there (the first
+  attempt at this run, 15:42, stopped so at its first repeater).
+- End-of-line markers. Once the new wires are copied back, the router's
+  checker (``drt::check_drc``) runs in a session of its own on the whole
+  database, over the box of the changed nets' guides. A held net that a
+  marker names beside a changed net becomes movable, and the changed nets
+  named are routed again, in up to three rounds.
+
+The repeater threshold
+----------------------
+
+The ECO puts a repeater where a new cell's input is over
+``ECO_DRIVE_INPUT_SLEW`` on the placement estimate. A session of its own on
+run V's final database, whose extracted slews ``make output-drive`` had
+measured, gave this estimate at every pin buffer input (35 s): 45 inputs
+over 180 ps, at most 278.2 ps. Against the extraction, the estimate read up
+to 95 ps low on wires that detour (165 ps estimated, 260 ps extracted).
+For each threshold, the repeaters that it would place on run V and the
+worst extracted input among the buffers that it would leave without one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold on the estimate (ps)
+     - Buffers over it
+     - Worst extracted input left (ps)
+     - Left inputs over 200 ps
+   * - 120
+     - 136
+     - 145.0
+     - 0
+   * - 140
+     - 121
+     - 185.5
+     - 0
+   * - 150
+     - 111
+     - 207.0
+     - 2
+   * - 160
+     - 93
+     - 209.7
+     - 3
+   * - 180
+     - 45
+     - 260.4
+     - 9
+
+The threshold is now 140 ps (it was 180 ps), 84 ps under the flow's 224 ps.
+
+The routing check, seen failing
+-------------------------------
+
+The check was first run on run V's final database by a test script that
+calls the ECO's own procedure (``route_changed_check``) with the two new
+nets that sign-off had named: it found the 8 markers of sign-off's routing
+check (Lef58EolKeepOut and Lef58SpacingEndOfLine on M4 and M5 between
+``net31833`` and ``pin_drive_net_19341161`` and between ``net39350`` and
+``pin_drive_net_13641104``), out of 73 in the box. The checker alone over a
+box of 140 by 70 um around them (36 s, 7.0 GB) also named one more pair,
+``net33059`` and ``pin_drive_net_10841076`` (Lef58EolKeepOut on M3, a box of
+no height), which sign-off's check had not listed. In that box 67 of the 79
+markers name one 1.0 net alone (Lef58EolKeepOut, Metal Spacing,
+Lef58SpacingEndOfLine), on nets that sign-off passes in release 1.0, and 3
+name two 1.0 nets.
+
+First attempt (W1)
+------------------
+
+The first complete attempt (15:48 to 16:26) sized the pin buffers as run V
+did (364 BUFx2, 128 BUFx3, 10 BUFx4, 21 BUFx4f, 33 BUFx6f) and placed 147
+repeaters in one round:
+
+::
+
+    Pin buffers: 556
+    Estimate with 10 fF: worst pin transition 70.3 ps, worst new cell input 139.6 ps
+    Estimate with the budgets: output setup 117.3 ps, output hold 55.2 ps
+    route_changed_nets: 1259 nets to route
+    route_changed_nets: 0 violations after detailed routing
+    route_changed_nets: the checker found 784 markers in the box, 36 of them on changed or laid nets
+    route_changed_nets: round 1 leaves 36 markers on the nets {... 13 nets ...}, beside the held nets {net1381 net30744}
+    route_changed_nets: the checker found 760 markers in the box, 12 of them on changed or laid nets
+    route_changed_nets: round 2 leaves 12 markers on the nets {pin_drive_net_42541393 pin_drive_net_5941027 pin_drive_net_13141099 pin_drive_net_42341391}, beside the held nets {net30510}
+    route_changed_nets: the checker found 757 markers in the box, 9 of them on changed or laid nets
+    route_changed_nets: round 3 leaves 9 markers on the nets {pin_drive_net_42541393 pin_drive_net_5941027 pin_drive_net_42341391}, beside the held nets {}
+    Error: drive_outputs.tcl, 210 route_changed_nets: 9 markers remain after three rounds
+
+The first routing of the 1,259 nets took 26 min; each check took about
+2 min, each later round about 1 min. Every marker between a new net and a
+held one was gone after the second round. The 9 that stayed each name one
+new net alone (Metal Spacing and Lef58EolKeepOut on M2 and M3, Min Width on
+M3, boxes of 8 to 18 nm), of the kinds that the checker also reads on the
+1.0 nets; routing those nets twice more left them where they were. The
+procedure now lists such markers in its log and acts only on markers that
+name a new or laid net and another net; sign-off's routing and DRC checks
+judge the rest.
+
+Run W
+-----
+
+The second complete attempt, with the files of commit 606f449, is run W:
+37 min 35 s from 16:27:41 (``/usr/bin/time``; the largest single process
+reached 31.1 GB of resident memory, which process it was is not recorded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Time
+   * - Pin buffers, legalization, sizing session
+     - 16:28:28
+     - 47 s
+   * - Repeaters (one round of 147) and the target session
+     - 16:29:55
+     - 1 min 27 s
+   * - Budget session
+     - 16:30:30
+     - 35 s
+   * - Routing of the 1,259 changed nets, two rounds with two checks
+     - 17:00:38
+     - 30 min 8 s (first routing session 26 min, 15.6 GB)
+   * - Final report
+     - 17:05:04
+     - 4 min 26 s
+   * - GDS
+     - 17:05:15
+     - 11 s
+
+::
+
+    Pin buffers: 556
+    Estimate with 10 fF: worst pin transition 70.3 ps, worst new cell input 139.6 ps
+    Estimate with the budgets: output setup 117.3 ps, output hold 55.2 ps
+    route_changed_nets: 1259 nets to route
+    route_changed_nets: 0 violations after detailed routing
+    route_changed_nets: the checker found 784 markers in the box, 5 of them between a changed or laid net and another net, 31 on one changed or laid net alone (...)
+    route_changed_nets: round 1 leaves 5 markers on the nets {pin_drive_net_53141499 pin_repeater_net_13341657 pin_drive_net_37841346 pin_drive_net_38741355}, beside the held nets {net1381 net30744}
+    route_changed_nets: 0 violations after detailed routing
+    route_changed_nets: the checker found 778 markers in the box, 0 of them between a changed or laid net and another net, 30 on one changed or laid net alone (pin_drive_net_13141099 pin_drive_net_41941387 pin_drive_net_42341391 pin_drive_net_42541393 pin_drive_net_42941397 pin_drive_net_5941027 pin_repeater_net_9341617 {soft_data[38]} {soft_data[460]})
+    route_changed_nets: 1259 nets routed, 0 violations, 0 other nets laid again (), 1807 s
+    After the ECO: 556 pin buffers, 147 repeaters
+
+The pin buffers are sized as in run V (364 BUFx2, 128 BUFx3, 10 BUFx4, 21
+BUFx4f, 33 BUFx6f); 147 BUFx4 repeaters went in, one round sufficing. The
+first routing equals that of the first attempt. The second round routed the
+four new nets named beside ``net1381`` and ``net30744`` again with those two
+movable, and their wires came back unchanged. The 30 markers on one new net
+alone stay; sign-off's routing and DRC checks judge them.
+
+Output drive check
+------------------
+
+``scripts/output_drive.sh`` on run W's extracted database (3 sessions side
+by side, 1 min 14 s), summary lines:
+
+::
+
+    pass  transition SS.target: worst 75.9 ps at soft_data[158], 0 of 556 outputs over 100 ps
+    pass  drive stage slew SS.target: worst 209.2 ps at pin_repeater_1541540/A (to soft_data[47]), 0 outputs with a pin over 224 ps
+    pass  output setup SS.budget: worst 104.1 ps at soft_data[275], 0 negative, 0 outputs untimed besides the constant ones
+    pass  output hold SS.budget: worst 113.4 ps at reg_rdata[3], 0 negative, 0 outputs untimed besides the constant ones
+    pass  transition TT.target: worst 61.4 ps at soft_data[149], 0 of 556 outputs over 100 ps
+    pass  drive stage slew TT.target: worst 171.8 ps at pin_repeater_1541540/A (to soft_data[47]), 0 outputs with a pin over 224 ps
+    pass  output setup TT.budget: worst 218.5 ps at soft_data[275], 0 negative, 0 outputs untimed besides the constant ones
+    pass  output hold TT.budget: worst 76.5 ps at reg_rdata[3], 0 negative, 0 outputs untimed besides the constant ones
+    pass  transition FF.target: worst 56.8 ps at soft_data[149], 0 of 556 outputs over 100 ps
+    pass  drive stage slew FF.target: worst 154.8 ps at pin_repeater_1541540/A (to soft_data[47]), 0 outputs with a pin over 224 ps
+    pass  output setup FF.budget: worst 281.4 ps at soft_data[275], 0 negative, 0 outputs untimed besides the constant ones
+    pass  output hold FF.budget: worst 55.5 ps at reg_rdata[3], 0 negative, 0 outputs untimed besides the constant ones
+    info  whole paths SS.target: worst slew 291.6 ps at place35488/A (to soft_data[117]), not judged
+    Output drive PASS
+
+On the 1.0 database the drive stages (the port buffers) reach 279.1 ps at
+SS with 10 fF (``output973/Y``, 23 outputs over 224 ps) and 245.9 ps with
+the budget loads. The worst slew on the whole output paths, which the check
+reports and does not judge, is inside the 1.0 logic ahead of the drivers:
+288.8 ps on release 1.0 and 291.6 ps on run W at ``place35488/A``, under the
+kit's 320 ps. No cell or wire of that path changed; the 2.8 ps between
+them are taken to come from the new wires' coupling, which was not traced.
