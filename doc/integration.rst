@@ -8,13 +8,17 @@ and time it from its Liberty models or flat from its netlists. The behaviour
 at the ports is given in the interface specification, and the plan of the
 block in the specification.
 
-Every figure below names the run that made it. Run T is the released top:
-run Q, which ``make signoff`` built from a clean checkout, through the
-output slew ECO, the last of the closing stages (13 output drivers swapped
-to their SLVT twins, no wire moved). Run E is the routed tile inside it
-(rebuilt byte for byte in run Q). The views were built and read back on run
-T. Sections that still quote runs L, N or D say so; the layout that they
-describe (outline, pins, grid) has not changed since.
+Every figure below names the run that made it. Release 1.1 is run W: run
+T's design rebuilt from the 1.0 release commit (run U, every figure equal to
+run T's), through the output drive ECO, which puts a buffer by every output
+pin and repeaters on the wires to it, and moves no 1.0 cell, pin or clock
+wire. Release 1.0 is run T: run Q, which ``make signoff`` built from a clean
+checkout, through the output slew ECO (13 output drivers swapped to their
+SLVT twins, no wire moved). Run E is the routed tile inside both (rebuilt
+byte for byte in run Q; run U's tile reads the same figures). The views of
+1.1 were built and read back on run W. Sections that still quote runs L, N,
+D or T say so; the layout that they describe (outline, pins, grid, clock
+tree) has not changed since.
 
 Outline and notch
 -----------------
@@ -47,7 +51,7 @@ on the same layer.
 
 The table is written by ``scripts/pin_table.py`` from the abstract of run L,
 so do not edit it by hand; ``--check`` finds it unchanged against run T's
-abstract. After the views are rebuilt, you write it again
+abstract and against run W's (release 1.1, whose ECO moved no pin). After the views are rebuilt, you write it again
 with ``python3 scripts/pin_table.py build/handoff/mothwort_eq.lef
 doc/integration.rst``, and ``--check`` tells you whether it still matches.
 Positions are the pin centres along the edge.
@@ -410,12 +414,14 @@ that arrival.
 In scan shift every input has 4 ns each way and every output 10 fF. In
 functional timing ``scan_mode`` and ``scan_en`` are held at 0.
 
-Run T meets these budgets in both modes at SS, TT and FF on the tile views:
-worst setup +13.5 ps (functional, SS), worst hold +3.0 ps (FF), worst output
-setup +124.9 ps (``soft_data``, SS), worst output hold +46.5 ps
-(``reg_rdata``, FF), and the port registers within 23.5 ps of the mean
-arrival (sign-off of run T). Flat timing of both netlists gives setup
-+11.6 ps at SS and hold +3.0 ps at FF.
+Run W (release 1.1) meets these budgets in both modes at SS, TT and FF on
+the tile views: worst setup +13.5 ps (functional, SS), worst hold +3.0 ps
+(FF), worst output setup +104.2 ps (``soft_data``, SS), worst output hold
++55.5 ps (``reg_rdata``, FF), and the port registers within 23.5 ps of the
+mean arrival (sign-off of run W). Flat timing of both netlists gives setup
++13.5 ps at SS and hold +3.0 ps at FF. Release 1.0 (run T) had output setup
++124.9 ps and output hold +46.5 ps: the pin buffers and repeaters take about
+20 ps of the outputs' setup margin.
 
 Reset
 -----
@@ -487,9 +493,11 @@ Views
 ``make handoff`` builds the views from the routed databases of both levels
 into ``build/handoff`` and then reads them back (``make handoff-check``). The
 results folders default to the project's own, and ``TOP_RESULTS``,
-``TILE_RESULTS`` and ``HANDOFF_TILE_VIEWS`` name others. On run T, with 6
-threads (``HANDOFF_THREADS=6``), the build took 33 min 29 s, most of it in
-the three model sessions, and the check 9 min 12 s.
+``TILE_RESULTS`` and ``HANDOFF_TILE_VIEWS`` name others; the top's results
+default to the 1.1 database (``build/eco_drive``). On run W, with 6 threads
+(``HANDOFF_THREADS=6``) and beside the sign-off, the build took 26 min 40 s,
+most of it in the three model sessions, and the check 8 min 21 s (run T:
+33 min 29 s and 9 min 12 s).
 
 .. list-table::
    :header-rows: 1
@@ -570,16 +578,20 @@ too, which puts the earliest ``soft_data`` change up to 30.5 ps (SS) and
 and your hold checks at the receiving registers would pass by that much
 too easily.
 
-The transition at the ``soft_data`` pins is large, since the wire carries
-most of it: at SS with 5 fF the worst pin has 312.4 ps (``soft_data[484]``,
-after run T's output slew ECO; 331.1 ps before it), against the 320 ps that
-the kit's cells take at an input. With 10 fF, eleven pins exceed 320 ps
-(367.8 ps at worst). The transition tables of the models give each pin's
-figure at your load; keep the load of each ``soft_data`` pin within the
-5 fF of the budget.
+Since release 1.1 every output is driven by a buffer in the row nearest to
+its pin (BUFx2 to BUFx6f, sized for 70 ps with 10 fF at SS), with BUFx4
+repeaters on the longer wires from the logic to it. The worst output pin
+transitions in 75.9 ps at SS with 10 fF (``soft_data[158]``), 61.4 ps at TT
+and 56.8 ps at FF, and in 54.5 ps at SS with the budget's 5 fF (run W's
+output drive check). In release 1.0 the ``soft_data`` buffers stood beside
+the tiles, up to 160 um of wire from the pins: 312.4 ps at SS with 5 fF
+(``soft_data[484]``) and 367.8 ps with 10 fF, eleven pins over the 320 ps
+that the kit's cells take at an input. The transition tables of the models
+give each pin's figure at your load.
 
 Port timing of the models, bare path delays from the clock edge at the pin
-(run T):
+(run W, release 1.1; the inputs are as in run T, the outputs later by the
+new buffers and repeaters):
 
 .. list-table::
    :header-rows: 1
@@ -598,24 +610,27 @@ Port timing of the models, bare path delays from the clock edge at the pin
      - 339.2 to 360.5 ps
    * - ``soft_data``
      - clock to output, late, 5 fF
-     - 809.1 to 1,115.7 ps
-     - 500.4 to 729.1 ps
+     - 841.2 to 1,135.7 ps (run T: 809.1 to 1,115.7 ps)
+     - 518.8 to 739.7 ps (run T: 500.4 to 729.1 ps)
    * - ``soft_data``
      - clock to output, early (twin), 5 fF
-     - 785.6 to 1,091.7 ps
-     - 487.3 to 714.8 ps
+     - 817.4 to 1,111.0 ps (run T: 785.6 to 1,091.7 ps)
+     - 505.5 to 725.1 ps (run T: 487.3 to 714.8 ps)
    * - ``reg_wdata``
      - setup / hold needed, after the ``reg_clk`` edge
-     - -45.3 to -23.1 / 46.5 to 71.5 ps
+     - -45.3 to -23.2 / 46.5 to 71.5 ps
      - -34.2 to -21.5 / 32.4 to 51.5 ps
    * - ``reg_rdata``
      - clock to output, late, 10 fF
-     - 237.5 to 265.9 ps
-     - 133.9 to 145.6 ps
+     - 257.5 to 284.1 ps (run T: 237.5 to 265.9 ps)
+     - 143.8 to 155.4 ps (run T: 133.9 to 145.6 ps)
    * - ``reg_rdata``
      - clock to output, early (twin), 10 fF
-     - 227.2 to 255.9 ps
-     - 129.0 to 140.9 ps
+     - 246.6 to 273.5 ps (run T: 227.2 to 255.9 ps)
+     - 138.6 to 150.4 ps (run T: 129.0 to 140.9 ps)
+
+The figures are the ranges over each port group in the hand-off check's
+model timing (``build/handoff_check/model_SS.tsv`` and ``model_FF.tsv``).
 
 A negative setup figure means that the data may arrive after the clock edge
 at the pin, because the block's registers see that edge later.
@@ -700,26 +715,30 @@ in ``runs/`` gives the method and what it leaves out.
 Open items
 ----------
 
-Run T passes sign-off at both levels, and the sign-off's list of open items
-is empty; ``signoff run --release`` passes at both levels (run T, and
-run Q's tile). What you should still know:
+Run W (release 1.1) passes sign-off in its own configuration, with the
+tile's sign-off beside it; the sign-off's list of open items is empty.
+What you should still know:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run T)
+     - Figure
      - What it means for you
    * - Early clock to output
      - held in the early twins of the models; a model read alone gives the
        earliest ``soft_data`` change up to 30.5 ps (SS) and 17.6 ps (FF)
-       late
+       late (run T; the twins of run W read back within 0.3 ps)
      - read each twin as the minimum library of its corner
-   * - ``soft_data`` transition
-     - 312.4 ps at worst at SS with 5 fF (``soft_data[484]``); eleven pins
-       exceed 320 ps with 10 fF
-     - keep each ``soft_data`` load within the budget's 5 fF; the models'
-       transition tables give the figure at your load
+   * - Output transition
+     - closed in release 1.1: 75.9 ps at worst at SS with 10 fF, 54.5 ps
+       with 5 fF (run W); in release 1.0, 312.4 ps at SS with 5 fF
+       (``soft_data[484]``) and eleven pins over 320 ps with 10 fF
+     - the models' transition tables give each pin's figure at your load
+   * - Output setup margin
+     - the pin buffers and repeaters of 1.1 take about 20 ps of output
+       setup: +104.2 ps at SS (run W) against +124.9 ps in 1.0
+     - time the ``soft_data`` paths from the 1.1 models
    * - DRC coverage
      - the sign-off's deck ran on 379 of the die's 1,891 windows, drawn by
        its sampling, and found none of the judged rules broken; a deck run
@@ -733,9 +752,9 @@ run Q's tile). What you should still know:
      - shift is simulated through every chain; capture is not
      - your test flow simulates capture
    * - Rebuild
-     - run T is run Q's database through the output slew ECO stage, run on
-       a copy of run Q's results; ``make signoff`` at the release commit,
-       which would repeat run Q and then that stage, has not been run end
-       to end
-     - rebuild with ``make -k -j 2 signoff JOBS=8`` (about six hours) if you
-       need the databases from the committed files alone
+     - run W is the ECO on run U, which rebuilt the 1.0 release commit;
+       ``make signoff`` at the 1.1 commit, which would repeat run U and then
+       the ECO, has not been run end to end, and its run time is not
+       measured
+     - rebuild with ``make -k -j 4 signoff JOBS=4`` if you need the
+       databases from the committed files alone

@@ -98,8 +98,12 @@ figure adds what the long buses, the port budgets and hold need:
      - 1,282
    * - Closing stages (port buffers, delay stages, hold and clock buffers)
      - 36
-   * - Placed and routed top (run Q)
+   * - Placed and routed top (run Q), release 1.0
      - 60,237
+   * - Output drive ECO: pin buffers and repeaters (run W)
+     - 703
+   * - Placed and routed top (run W), release 1.1
+     - 60,940
 
 The per-unit figures come from a hierarchical synthesis of the release RTL
 with the flow's script, since the flat netlist gives its combinational cells

@@ -268,6 +268,31 @@ leave out taps unless stated.
      - 22,033 after the first pass, as run Q
      - 602.64 x 301.32 um L
      - mothwort_eq_rebuild_U.rst, mothwort_eq_drive_trial_U.rst
+   * - Top, run V, output drive ECO without repeaters
+     - e4b7636
+     - ECO of commit dcb5f0e on a copy of run U's final 1.0 database: 556
+       pin buffers, no repeater; own output drive check; sign-off frozen
+       and routing only
+     - +102.5 (output setup, own check, SS)
+     - not judged
+     - +55.5 (output hold, own check, FF)
+     - 0
+     - 0 (router); sign-off routing: 8 end-of-line markers
+     - 556 cells added, none moved
+     - mothwort_eq_drive_V.rst
+   * - Top, run W, release 1.1
+     - e4b7636
+     - ECO of commit 606f449 on a copy of run U's final 1.0 database: 556
+       pin buffers and 147 repeaters, 1,259 nets routed with every other
+       wire held; sign-off with ``--record`` and ``--release``, own checks
+       and ``make handoff``
+     - +13.5 (sign-off), +13.5 (flat)
+     - 0 (sign-off)
+     - +3.0 (sign-off, FF), +3.0 (flat, FF)
+     - 0
+     - 0 (router and checker between nets), DRC clean
+     - 703 cells added, none moved or resized; 60,940 top cells
+     - mothwort_eq_drive_W.rst, mothwort_eq_signoff_W.txt, handoff_W.rst
    * - Top, run S (stopped)
      - e4b7636
      - run P's filled database, a fourth port ECO round (corrected views,
@@ -292,16 +317,21 @@ eq_tile_clean.txt, both levels from a clean checkout in
 mothwort_eq_clean_Q.rst and mothwort_eq_signoff_Q.txt, the output slew ECO
 and the sign-off of run T in mothwort_eq_outputs_T.rst and
 mothwort_eq_signoff_T.txt, and the read-back of the hand-off views in
-handoff_check.txt (run L) and handoff_T.rst (runs Q and T).
+handoff_check.txt (run L) and handoff_T.rst (runs Q and T); release 1.1's
+output drive ECO in mothwort_eq_drive_trial_U.rst (trials),
+mothwort_eq_drive_V.rst (run V) and mothwort_eq_drive_W.rst (run W), its
+sign-off in mothwort_eq_signoff_W.txt and its views in handoff_W.rst.
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
 (eq_tile_*.txt), the top's floorplan and placement (mothwort_eq_*.rst), and
 the CI checks seen failing on damaged inputs (ci_checks.txt).
 
-Pictures: the placed top (mothwort_eq_placed.png), the routed top of run T
-with its tiles drawn as boxes (mothwort_eq_routed.png, ``make pictures``; run
-Q's draws the same, since run T moved no wire),
+Pictures: the placed top (mothwort_eq_placed.png), the routed top of run W
+(release 1.1) with its tiles drawn as boxes (mothwort_eq_routed.png, ``make
+pictures``; the pin buffers stand along the vertical notch edge), that of run
+T (release 1.0, mothwort_eq_routed_T.png; run Q's draws the same, since run
+T moved no wire),
 the routed tops of runs P, O, N and L (mothwort_eq_routed_P.png,
 mothwort_eq_routed_O.png, mothwort_eq_routed_N.png,
 mothwort_eq_routed_L.png), the tile's

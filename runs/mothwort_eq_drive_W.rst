@@ -103,7 +103,7 @@ The first routing of the 1,259 nets took 26 min; each check took about
 2 min, each later round about 1 min. Every marker between a new net and a
 held one was gone after the second round. The 9 that stayed each name one
 new net alone (Metal Spacing and Lef58EolKeepOut on M2 and M3, Min Width on
-M3, boxes of 8 to 18 nm), of the kinds that the checker also reads on the
+M3, boxes up to 18 nm), of the kinds that the checker also reads on the
 1.0 nets; routing those nets twice more left them where they were. The
 procedure now lists such markers in its log and acts only on markers that
 name a new or laid net and another net; sign-off's routing and DRC checks
@@ -192,3 +192,94 @@ reports and does not judge, is inside the 1.0 logic ahead of the drivers:
 288.8 ps on release 1.0 and 291.6 ps on run W at ``place35488/A``, under the
 kit's 320 ps. No cell or wire of that path changed; the 2.8 ps between
 them are taken to come from the new wires' coupling, which was not traced.
+
+Own checks on run W
+-------------------
+
+Each ran by its script with the settings that the Makefile gives it for the
+1.1 database (``FLAT_TOP_ODB``/``FLAT_TOP_NETLIST``, ``SCAN_TOP_NETLIST``,
+``FOUR_STATE_TOP_NETLIST``, ``POWER_TOP_ODB``/``POWER_TOP_NETLIST``,
+``FIGURES_TOP_ODB``), side by side with the 1.1 sign-off and hand-off. The
+Makefile's ``figures`` target passed the 1.1 database with the 1.0 netlist
+to its port skew session, whose first run failed (``FAIL  parasitics: 0
+drivers unannotated, 1112 partially``); commit 166a1a0 passes the 1.1
+netlist too, and the second run passed.
+
+Flat timing (``scripts/flat_timing.sh``, 5 min 51 s at 4 threads):
+
+::
+
+    Flat timing of mothwort_eq with 16 eq_tile instances
+    pass  setup  SS  clk            WNS     13.5 ps  TNS       0.0 ps  violating      0  worst at u_correlator.sum_q[6][4]$_DFFE_PP_/D
+    pass  setup  SS  reg_clk        WNS   5800.3 ps  TNS       0.0 ps  violating      0  worst at reg_rdata[29]
+    pass  setup  SS  path delay     WNS    192.8 ps  TNS       0.0 ps  violating      0  worst at _52485_/A1
+    pass  hold   SS  clk            WNS     10.9 ps  TNS       0.0 ps  violating      0  worst at u_regbank.packets[18]$_SDFFCE_PN0P_/SI
+    pass  hold   SS  reg_clk        WNS     21.7 ps  TNS       0.0 ps  violating      0  worst at u_regport.acc_wdata[1]$_DFFE_PP_/SI
+    pass  internal hold SS: endpoints of the tile alone found flat
+    pass  port skew SS clk: 1284 port registers, worst -22.1 ps at u_tile_10/soft_data[20]$_SDFFCE_PN0P_/CLK (665.1 ps against the mean 687.1 ps of 29680 registers), at most 50 ps
+    pass  port skew SS reg_clk: 75 port registers, worst -1.6 ps at u_regport.reg_rdata[3]$_SDFFCE_PN0P_/CLK (133.7 ps against the mean 135.3 ps of 124 registers), at most 50 ps
+    pass  hold   FF  clk            WNS      3.0 ps  TNS       0.0 ps  violating      0  worst at u_inverter.w22[11]$_DFFE_PP_/SI
+    pass  hold   FF  reg_clk        WNS      4.1 ps  TNS       0.0 ps  violating      0  worst at u_regport.port_wdata[7]$_DFF_P_/D
+    pass  internal hold FF: endpoints of the tile alone found flat
+    Flat timing PASS
+
+Scan shift (``scripts/scan_shift.sh top``) and four-state (``scripts/four_state.sh gates``):
+
+::
+
+    chain 1  clk      PASS  length 3710 (netlist 3710), true (netlist true), 0 of 1088 bits wrong
+    chain 2  clk      PASS  length 3709 (netlist 3709), inverted (netlist inverted), 0 of 1089 bits wrong
+    chain 3  clk      PASS  length 3710 (netlist 3710), true (netlist true), 0 of 1088 bits wrong
+    chain 4  clk      PASS  length 3709 (netlist 3709), inverted (netlist inverted), 0 of 1089 bits wrong
+    chain 5  clk      PASS  length 3710 (netlist 3710), true (netlist true), 0 of 1088 bits wrong
+    chain 6  clk      PASS  length 3709 (netlist 3709), inverted (netlist inverted), 0 of 1089 bits wrong
+    chain 7  clk      PASS  length 3710 (netlist 3710), true (netlist true), 0 of 1088 bits wrong
+    clk     chains  PASS  29676 flops shifted, 29676 scan flops on clk in the netlist
+    chain 8  reg_clk  PASS  length 120 (netlist 120), true (netlist true), 0 of 4678 bits wrong
+    reg_clk chains  PASS  120 flops shifted, 120 scan flops on reg_clk in the netlist
+    Scan shift PASS
+    Scan shift PASS: the top, chains passed: 9
+    reg_ack          control  reg_clk  1 (E-2)                  PASS
+    soft_valid       control  clk      2 (E-19)                 PASS
+    soft_start       control  clk      2 (E-19)                 PASS
+    scan_out[0]      control  clk      1 (E-20)                 PASS
+    scan_out[1]      control  clk      1 (E-20)                 PASS
+    scan_out[2]      control  clk      1 (E-20)                 PASS
+    scan_out[3]      control  clk      1 (E-20)                 PASS
+    scan_out[4]      control  clk      1 (E-20)                 PASS
+    scan_out[5]      control  clk      1 (E-20)                 PASS
+    scan_out[6]      control  clk      1 (E-20)                 PASS
+    scan_out[7]      control  clk      1 (E-20)                 PASS
+    scan_out[8]      control  reg_clk  0 (E-3)                  PASS
+    scan_out not 0 with scan_mode at 0 at 0 of 785 clk edges: PASS
+    Four-state PASS
+    Four-state PASS: the gates
+
+Figures (``scripts/design_figures.sh``):
+
+::
+
+    Design figures of mothwort_eq with 16 eq_tile instances
+    pass  eq_tile: 24236 placed cells, 0 unplaced
+    pass  mothwort_eq: 60940 placed cells, 0 unplaced
+    pass  mothwort_eq: 16 block instances of eq_tile, expected 16 of eq_tile
+    pass  SLVT share 1.29%: 5768 of 448716 cells (16 x 110 of 24236 in eq_tile, 4008 of 60940 in mothwort_eq), at most 32%
+    pass  mothwort_eq utilization 25.7% of its rows: 8165.4 um2 of cells and taps in 31823.5 um2 of rows, no plan figure in the specification
+    pass  linked: 16 tile instances of 16, cells in each: 24236
+    pass  parasitics: 0 drivers unannotated, 0 partially, 2751 without a load left out, at most 10
+    pass  port skew SS clk: 1284 port registers, worst -22.1 ps at u_tile_10/soft_data[20]$_SDFFCE_PN0P_/CLK (665.1 ps against the mean 687.1 ps of 29680 registers), at most 50 ps
+    pass  port skew SS reg_clk: 75 port registers, worst -1.6 ps at u_regport.reg_rdata[3]$_SDFFCE_PN0P_/CLK (133.7 ps against the mean 135.3 ps of 124 registers), at most 50 ps
+    Design figures PASS
+
+Workload power at TT (``scripts/power_workloads.sh``, 19 min 58 s at 6 threads):
+
+::
+
+    run          cycles   total_mW   tiles_mW     top_mW   clock_mW  saif_pins
+    workload       4146    212.716    181.005     31.711     31.977     99.86%
+    partial        4146     59.763     47.577     12.186     11.553     99.86%
+    idle           2000      9.247      3.579      5.669      4.737     99.86%
+    
+    idle     / workload    4.35%  (limit 15%)  PASS
+    partial  / workload   28.10%  (limit 40%)  PASS
+    PASS
