@@ -159,7 +159,10 @@ endef
 signoff-tile: tile-final
 	$(call once,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds,signoff run signoff/eq_tile.toml --out build/signoff/eq_tile -j $(JOBS))
 
-signoff-top: top-final signoff-tile
+# The 1.0 top's sign-off waits for the ECO although it does not read it: the
+# ECO's routing check needs about 31 GB (run W), and the two side by side
+# would leave too little of a 47 GB machine.
+signoff-top: top-final signoff-tile | eco-drive
 	$(call once,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(STAMPS)/signoff-tile,signoff run signoff/mothwort_eq.toml --out build/signoff/mothwort_eq -j $(JOBS))
 
 signoff-drive: eco-drive signoff-tile

@@ -114,7 +114,11 @@ Run W
 
 The second complete attempt, with the files of commit 606f449, is run W:
 37 min 35 s from 16:27:41 (``/usr/bin/time``; the largest single process
-reached 31.1 GB of resident memory, which process it was is not recorded).
+reached 31.1 GB of resident memory). That process is the router's checker
+over the changed nets' box, nearly the whole die here: the same check run
+alone on run W's final database (``drt::check_drc`` over the same box, 8
+threads) was stopped by the kernel, out of memory beside two sign-off runs,
+after 1 min 17 s at 31.3 GB.
 
 .. list-table::
    :header-rows: 1

@@ -93,3 +93,32 @@ closing stage saves its inputs and starts from them again after a cut, and
 every check is stamped against the database that it judged, so that
 ``make signoff`` started again on the same build folder continues from its
 last saved stage.
+
+The tile's GDS after the recovery
+---------------------------------
+
+The restart also merged the tile's GDS again (10:47), two hours after the
+tile's sign-off had judged the first one (08:27). A GDS carries its time of
+writing, so the file's hash changed though its content did not. The 1.0
+top's sign-off on run U, with the configuration of commit 606f449
+(``signoff run signoff/mothwort_eq.toml -j 4``, 1 h 19 min beside the ECO),
+then read SIGNOFF FAIL on two checks, every other check passing:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail eq_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       16 of 17 items passed, 0 s
+            fail power_mw: 31.157, recorded as 207.93 (within 4.16)
+    SIGNOFF FAIL mothwort_eq (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Without a tile sign-off of the same GDS, the top's power counts no tile
+(31.2 mW for 207.9 mW). The tile's sign-off was run again on the merged GDS
+(SIGNOFF PASS, 28 checks, every figure as before), and the Makefile now
+stamps each sign-off against its GDS as well as its database, and a top's
+sign-off against the tile's, so that ``make signoff`` runs them again in
+such a case. On this build folder the flow's ``finish`` target of the tile
+would still merge the GDS again (``make -n`` shows ``do-gds-merged``), since
+the recovery gave its inputs newer time stamps; the own checks of run W
+were therefore run by their scripts with the Makefile's settings, not
+through ``make``.

@@ -10,110 +10,80 @@ block is 16 hardened tiles (`eq_tile`) under a top (`mothwort_eq`) in ASAP7,
 with an L-shaped outline that leaves the upper-right quarter to the FEC
 decoder.
 
-![Top level routed, run T, with its 16 tiles drawn as boxes](runs/mothwort_eq_routed.png)
+![Top level routed, run W (release 1.1), with its 16 tiles drawn as boxes](runs/mothwort_eq_routed.png)
 
 The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), what chip integration
-receives in [doc/integration.rst](doc/integration.rst), and the release note
-of version 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst).
+receives in [doc/integration.rst](doc/integration.rst), and the release notes
+of versions 1.0 and 1.1 in [doc/release-1.0.rst](doc/release-1.0.rst) and
+[doc/release-1.1.rst](doc/release-1.1.rst).
 
 ## Status
 
-Version 1.0 is signed off at both levels. Its top is run T: run Q's database
-through the output slew ECO.
+Release 1.1 is signed off: the 1.0 database through the output drive ECO
+(run W, runs/mothwort_eq_drive_W.rst). Release 1.0 stays signed off at both
+levels; its top is run T (run Q's database through the output slew ECO),
+and run U rebuilt it from the 1.0 release commit c0c1691 with every figure
+equal.
 
-Release 1.1, a buffer by every output pin as an ECO on the 1.0 database
-(the specification, Output drive), is written but not yet built on the
-routed 1.0 database, and not signed off:
+Release 1.1 (the specification, Output drive; doc/release-1.1.rst):
 
-- In place: the ECO script (`eco/drive_outputs.tcl`), the routing of its
-  changed nets with every other wire held (`eco/route_changed.tcl`), the own
-  check of the output pins (`make output-drive`: at most 100 ps with 10 fF
-  at SS, TT and FF, 224 ps inside the output paths, positive output setup
-  and hold), and the ECO's sign-off configuration
-  (`signoff/mothwort_eq_drive.toml`, `[frozen]` on the 1.0 database).
-  `make signoff` builds the 1.0 database, then the ECO, and signs off the
-  tile, the 1.0 top and the ECO, with the own checks on the 1.1 database.
-- Tried: the ECO's placement and sizing on run U's placed top, without
-  routing (placement estimates): 556 pin buffers (364 BUFx2, 128 BUFx3, 10
-  BUFx4, 21 BUFx4f, 33 BUFx6f), 45 repeaters, worst pin 74.6 ps with 10 fF
-  at SS, worst buffer input 179.0 ps. These figures are estimates. The routing procedure on copies of the
-  routed tile: 39 port buffers routed in 12 s with every other wire
-  unchanged, where a plain incremental route took 1,110 s and laid 45 other
-  nets again, the clock among them.
-- The own check on run U's routed top before the closing stages, which
-  equals run Q's: 331.1 ps at `soft_data[484]` with 5 fF at SS, as run Q,
-  and 389.0 ps with 10 fF; 284 of 556 outputs over 100 ps at SS. It fails,
-  as the database that the ECO mends should
-  (runs/mothwort_eq_drive_trial_U.rst).
-- Run V, the ECO on run U's final 1.0 database (35 min 38 s): 556 pin
-  buffers, 1,112 nets routed with 0 violations and every other net's wires
-  kept. With 10 fF the worst output pin is now 78.5 ps at SS (1.0: 367.8 ps),
-  none over 100 ps at SS, TT or FF, and output setup (+102.5 ps) and hold
-  (+55.5 ps) stay positive. It misses the flow's 224 ps at the inputs of 18
-  pin buffers at SS (304.9 ps at worst), since the ECO placed no repeater:
-  with incremental global routing open, its estimate gave the new wires no
-  length (runs/mothwort_eq_drive_V.rst). That decision must be remade.
-  Sign-off's frozen check holds logic, pins, clock tree and placement (556
-  cells added, none moved), and its routing check finds 8 end-of-line
-  markers between held and new wires, which the routing session did not see.
-- Not run: the rest of `signoff` on 1.1, the own checks other than the
-  output drive, and `make handoff` on 1.1.
+- Run W: `eco/drive_outputs.tcl` with the files of commit 606f449 on a copy
+  of run U's final 1.0 database, 37 min 35 s. It put a buffer by each of the
+  556 output pins (364 BUFx2, 128 BUFx3, 10 BUFx4, 21 BUFx4f, 33 BUFx6f)
+  and 147 BUFx4 repeaters on the longer wires from the 1.0 drivers, routed
+  the 1,259 changed nets with every other wire held, and routed 4 of them
+  again after the router's checker named two held nets beside them.
+- `signoff run signoff/mothwort_eq_drive.toml --record`: SIGNOFF PASS, 30
+  checks with the lock. Frozen: logic, pins, pin order, outline, clock tree
+  and placement unchanged; 703 cells added, 0 removed, resized or moved;
+  1,259 nets routed again. Setup +13.5 ps (SS), hold +3.0 ps (FF), output
+  setup +104.2 ps, output hold +55.5 ps, static drop 1.85%, DRC, LVS and
+  routing clean (runs/mothwort_eq_signoff_W.txt). `--release` against that
+  record, with `signoff/pending` empty: SIGNOFF PASS, 31 checks.
+- Own output drive check (`make output-drive`), PASS: with 10 fF the worst
+  output transitions in 75.9 ps at SS, 61.4 ps at TT and 56.8 ps at FF
+  (1.0: 367.8, 330.3 and 309.0 ps; 284 of 556 outputs over 100 ps at SS),
+  every drive stage pin under 224 ps (209.2 ps at SS), output setup and hold
+  positive at every corner. With the budget's 5 fF the worst pin is 54.5 ps
+  at SS (1.0: 312.4 ps). The release note gives the before-and-after tables.
+- Own checks on run W, all PASS: flat timing (setup +13.5 ps at SS, hold
+  +10.9 ps at SS and +3.0 ps at FF, port skew -22.1 ps), scan shift of the
+  top's 9 chains, four-state after reset on the gates, figures (SLVT share
+  1.29%, 448,716 placed cells), workload power at TT (212.72 mW at full
+  load, 1.0: 212.35 mW; idle 4.35%, partial 28.10%).
+- `make handoff` on run W built every view in 26 min 40 s and its read-back
+  passes all 92 comparisons (runs/handoff_W.rst).
+- Two faults of the first build (run V) are mended: the ECO's own session
+  timed the wires to the new cells as bare pins, so it placed no repeater
+  (every timing decision is now made in a session of its own), and its
+  routing session, which holds other nets as special wires, did not see
+  end-of-line rules between them and new wires (the router's checker now
+  reads the new wires on the whole database).
+- The 1.0 top's configuration (`signoff/mothwort_eq.toml`, which shares
+  its modes, macro, crossings and supply points with the 1.1 configuration)
+  on run U's 1.0 database: SIGNOFF PASS, 30 checks with the lock, every
+  recorded figure as run T's. Its first run failed levels and record,
+  since the tile's GDS had been merged again after the tile's sign-off
+  (runs/mothwort_eq_rebuild_U.rst); the tile's sign-off was run again
+  (SIGNOFF PASS, 28 checks).
+- Open: `make signoff` has not been run end to end at this commit, so its
+  run time with the ECO, and its spread, are not measured (below). The
+  ECO's routing check needs about 31 GB. The router's checker reads 30
+  markers on single new nets of run W (and such markers on 1.0 nets too),
+  which sign-off's routing and DRC checks pass. Flat setup reads +13.5 ps
+  on run W and +11.6 ps on run T, at another endpoint; the difference was
+  not traced.
 
-- Run Q: `make -k -j 2 signoff JOBS=8` on a fresh clone of commit 40f5a42
-  with an empty build folder (about 5.5 hours, runs/mothwort_eq_clean_Q.rst)
-  rebuilt the tile and the top from synthesis to GDS, ran `signoff` at each
-  level (tile SIGNOFF PASS, 27 checks, byte for byte tile run E; top SIGNOFF
-  PASS, 29 checks) and then the design's own checks, all PASS.
-- Run T: run Q's top had four `soft_data` pins over the 320 ps that the
-  kit's cells take at an input (331.1 ps at SS with the budget's 5 fF),
-  since the constraints put no slew limit on the ports. The output slew ECO
-  (`make -f flow/mothwort_eq.mk eco-outputs`, the last closing stage since
-  commit d9e573c) swapped 13 `soft_data` drivers to their SLVT twins on a
-  copy of run Q's results, without moving a wire: 312.4 ps at worst
-  (runs/mothwort_eq_outputs_T.rst).
-- Top, run T: `signoff run` with `--record`, SIGNOFF PASS, 29 checks with
-  the lock compared: setup +13.5 ps at SS, hold +3.0 ps at FF, port skew
-  23.5 ps, clock slew 38.3 ps, static drop 1.85%, DRC, LVS and routing
-  clean (runs/mothwort_eq_signoff_T.txt). `signoff run --release` against
-  that record: SIGNOFF PASS, 30 checks.
-- Tile: `signoff run --release` SIGNOFF PASS, 28 checks, the lock compared
-  (run E's layout as rebuilt in run Q).
-- Own checks on run T, all PASS: flat timing (setup +11.6 ps, hold +10.9 ps
-  at SS and +3.0 ps at FF, port skew -20.6 ps), workload power (212.35 mW;
-  idle 4.35%, partial 28.10%), scan shift of every chain, four-state after
-  reset, SLVT share 1.29%.
-- Hand-off: `make handoff` on run T built every view in 33 min 29 s and its
-  read-back passes every comparison, every port within 0.4 ps of flat
-  timing. The models' output tables are now drawn from flat timing of the
-  extracted layout, which closed the `soft_data` miss of runs L to Q (up to
-  12.5 ps at FF), and each model has an early twin for the early clock to
-  output (runs/handoff_T.rst).
-- Open: nothing; `signoff/pending` is empty. The integration notes (Open
-  items) list what a user of the block should still know: the models' early
-  twins, to be read as minimum libraries, the `soft_data` transition
-  (312.4 ps at worst with 5 fF at SS), DRC on the sign-off's sampled windows, one RC corner,
-  scan capture not simulated, and the rebuild below.
-- Not run: `make signoff` end to end at the release commit. It would repeat
-  run Q and then apply the output slew ECO; run T applied that stage to a
-  copy of run Q's results instead. Run Q used the files of commit 40f5a42;
-  later commits changed the closing stages only by adding the output slew
-  ECO, an option that the build does not set (`TOP_ECO_REROUTE_NETS`), a
-  log message, and a slew swap in the setup ECO that finds nothing on run
-  Q's final database (not checked at the stage where it runs).
-
-Commit 40f5a42 is the first whose tile timing views carry the tile's
-extracted wires. Every earlier top run (L to P) was built and signed off
-against views written without any wire (runs/tile_views_wires.rst); run P's
-SIGNOFF PASS rested on them, and against the corrected views run P misses
-hold by 2.9 ps and the slew limit by 4.8 ps. Run P and its records stay as
-history.
-
-The figures below come from run T unless a row names another run: its ECO
-stage and own checks ran with the files of commit d9e573c, its sign-off
-with those of commit 5e7a1fa (the same design and flow files, with the
-pending list emptied), and its views with those of commit c78cc7f.
+The figures below name their run. Release 1.0's come from run T (its ECO
+stage and own checks with the files of commit d9e573c, its sign-off with
+those of commit 5e7a1fa, its views with those of commit c78cc7f); release
+1.1's from run W (the ECO, its sign-off, own checks and views with the
+design, flow, check and sign-off files of commit 606f449, which later
+commits leave unchanged but for the emptied pending list, read by the
+`--release` run, and the Makefile's stamps and `figures` settings, which
+the checks were run with).
 
 **RTL freeze** is declared at commit 18f25c0. The RTL has changed since only
 at the top, for the sign-off report lines quoted in commit d94139b (tile
@@ -122,33 +92,37 @@ outline that 58% tile utilization gives (the specification, Floorplan) is a
 bounding box of 602.64 by 301.32 um less its upper-right quarter, an L of
 136,190 um2.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Throughput (`bench_symbols_per_cycle`) | at least 16 | 16 | run T sign-off, both levels |
-| Training latency (`bench_training_cycles`) | at most 40 | 35 | run T sign-off |
-| Coverage, lines and branches | at least 90% | top 99.6% and 99.7%, tile 100% | run T sign-off, tile run Q |
-| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (`shift_s` loading on every step but 9) is proved equivalent | run T sign-off, `make proofs` |
-| Mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | tile sign-off, clean checkout |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks with the lock | run Q; `--release` on run Q's tile, sign-off configuration of commit b0228c3 (since then the pending list only lost the top's hand-off row) |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps, tile | slack at least 0 | +40.6 ps | tile sign-off, run Q |
-| Hold, tile, SS, TT and FF | at least 0, plan 6 ps | +9.8 ps (TT), +10.1 ps (SS), +10.6 ps (FF) | tile sign-off, clean checkout |
-| Static IR drop, tile | at most 1.0% | 0.43% (VDD), 0.40% (VSS) | tile sign-off, clean checkout |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock; `--release` SIGNOFF PASS, 30 checks | run T |
-| Setup, top, SS, TT and FF, both modes | slack at least 0 | +13.5 ps (func, SS) | run T sign-off |
-| Hold, top, SS, TT and FF, both modes | slack at least 0 | +3.0 ps (FF) | run T sign-off |
-| Port skew, top | at most 50 ps | 23.5 ps; flat -20.6 ps at SS | run T sign-off, flat timing |
-| Clock slew, top | at most 60 ps | 38.3 ps | run T sign-off |
-| Static IR drop, top | at most 2.0% | 1.85% (VSS), 1.51% (VDD) | run T sign-off |
-| Top DRC, LVS, routing | clean | DRC, LVS and routing clean; run Q's router 0 violations, wires unchanged | run T sign-off |
-| Transition at the output pins, SS, budget loads | not in the specification; the kit's cells take 320 ps | 312.4 ps (`soft_data[484]`, 5 fF); run Q 331.1 ps | run T output slew ECO |
-| Power at TT, full load | | 207.9 mW (sign-off), 212.35 mW (own workload run, of which 181.00 mW in the tiles) | run T |
-| SLVT share | at most 32% | 1.29% | `make figures`, run T |
-| Idle and partial-load power against full load | at most 15% and 40% | 4.35% and 28.10% | `make power`, run T |
-| Scan shift, every chain | all chains shift | tile PASS; top 9 chains PASS | `make scan-shift`, run T |
-| No control output unknown after reset | none | PASS on the RTL and on run T's netlists | `make four-state`, run T |
-| Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF | `make flat-timing`, run T |
-| Placed cells | about 418,000 | 448,013 (16 x 24,236 + 60,237), no fill or taps | `make figures`, run T |
-| Hand-off read-back | every comparison within 3 ps | all pass: inputs within 0.01 ps, outputs within 0.4 ps of flat timing, late from the models and early from their twins | `make handoff`, run T |
+| Throughput (`bench_symbols_per_cycle`) | at least 16 | 16 (run T sign-off, both levels) | 16 (run W sign-off) |
+| Training latency (`bench_training_cycles`) | at most 40 | 35 (run T sign-off) | 35 (run W sign-off) |
+| Coverage, lines and branches | at least 90% | top 99.6% and 99.7% (run T sign-off), tile 100% (run Q) | as 1.0: the RTL is the same |
+| Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the survivor (`shift_s` loading on every step but 9) is proved equivalent (run T sign-off, `make proofs`) | mutants check PASS (run W sign-off) |
+| Mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (tile sign-off, clean checkout) | the same tile |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (run Q); `--release` SIGNOFF PASS, 28 checks with the lock (run Q's tile, configuration of commit b0228c3) | SIGNOFF PASS, 28 checks with the lock, on run U's tile (configuration of commit 606f449) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps, tile | slack at least 0 | +40.6 ps (tile sign-off, run Q) | the same tile |
+| Hold, tile, SS, TT and FF | at least 0, plan 6 ps | +9.8 ps (TT), +10.1 ps (SS), +10.6 ps (FF) (tile sign-off, clean checkout) | the same tile |
+| Static IR drop, tile | at most 1.0% | 0.43% (VDD), 0.40% (VSS) (tile sign-off, clean checkout) | the same tile |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock; `--release` SIGNOFF PASS, 30 checks (run T) | SIGNOFF PASS, 30 checks with the lock; `--release` SIGNOFF PASS, 31 checks (run W, `signoff/mothwort_eq_drive.toml`); the 1.0 configuration still passes on run U (30 checks) |
+| Frozen against 1.0 | logic, pins, pin order, outline, clock tree and placement kept | | all kept; 703 cells added, 0 removed, resized or moved, 1,259 nets routed again (run W sign-off) |
+| Setup, top, SS, TT and FF, both modes | slack at least 0; the ECO keeps 10 ps | +13.5 ps (func, SS) (run T sign-off) | +13.5 ps (func, SS) (run W sign-off) |
+| Hold, top, SS, TT and FF, both modes | slack at least 0 | +3.0 ps (FF) (run T sign-off) | +3.0 ps (FF) (run W sign-off) |
+| Port skew, top | at most 50 ps | 23.5 ps; flat -20.6 ps at SS (run T) | 23.5 ps; flat -22.1 ps at SS (run W) |
+| Clock slew, top | at most 60 ps | 38.3 ps (run T sign-off) | 38.3 ps (run W sign-off) |
+| Static IR drop, top | at most 2.0% | 1.85% (VSS), 1.51% (VDD) (run T sign-off) | 1.85% (VSS), 1.51% (VDD) (run W sign-off) |
+| Top DRC, LVS, routing | clean | clean; run Q's router 0 violations (run T sign-off) | clean (run W sign-off) |
+| Output transition, 10 fF, SS, TT and FF | 1.1: at most 100 ps (the ECO's own target) | 367.8, 330.3 and 309.0 ps; 284 of 556 over 100 ps at SS (`make output-drive-1.0`, run U) | 75.9, 61.4 and 56.8 ps; none over 100 ps (`make output-drive`, run W) |
+| Output transition, budget loads, SS | not in the specification; the kit's cells take 320 ps | 312.4 ps (`soft_data[484]`, 5 fF); run Q 331.1 ps (run T output slew ECO) | 65.9 ps at worst (`reg_rdata[13]`, 10 fF), 54.5 ps with 5 fF (run W) |
+| Drive stage slew, 10 fF, SS | 1.1: at most 224 ps (the flow's slew margin) | 279.1 ps, 23 outputs over (run U) | 209.2 ps (run W) |
+| Output setup and hold, budgets, SS to FF | positive; the ECO keeps 10 and 5 ps | +124.9 ps and +46.5 ps (run U) | +104.1 ps and +55.5 ps (run W) |
+| Power at TT, full load | | 207.9 mW (sign-off), 212.35 mW (own workload run, of which 181.00 mW in the tiles) (run T) | 208.3 mW (sign-off), 212.72 mW (own workload run, of which 181.00 mW in the tiles) (run W) |
+| SLVT share | at most 32% | 1.29% (`make figures`, run T) | 1.29% (`make figures`, run W) |
+| Idle and partial-load power against full load | at most 15% and 40% | 4.35% and 28.10% (`make power`, run T) | 4.35% and 28.10% (`make power`, run W) |
+| Scan shift, every chain | all chains shift | tile PASS; top 9 chains PASS (run T) | top 9 chains PASS (run W) |
+| No control output unknown after reset | none | PASS on the RTL and on run T's netlists | PASS on run W's netlists |
+| Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run T) | setup +13.5 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run W) |
+| Placed cells | about 418,000 | 448,013 (16 x 24,236 + 60,237), no fill or taps (run T) | 448,716 (16 x 24,236 + 60,940) (run W) |
+| Hand-off read-back | every comparison within 3 ps | all pass: inputs within 0.01 ps, outputs within 0.4 ps of flat timing (run T) | all 92 pass: inputs within 0.01 ps, outputs within 0.3 ps of flat timing (run W) |
 
 ## Tools
 
@@ -179,17 +153,23 @@ GDS, applies the 1.1 ECO to a copy of the 1.0 database, runs `signoff` on the
 tile, the 1.0 top and the ECO, and then the design's own checks on the 1.1
 database. Steps that do not read each other's results run side by side: the
 tile's sign-off, scan shift and the four-state run of the RTL beside the
-top's flow, the 1.0 top's sign-off beside the ECO, and the own checks beside
-the ECO's sign-off. Started again on the same build folder after a cut, it
+top's flow, and the 1.0 top's sign-off and the own checks beside the ECO's
+sign-off. The 1.0 top's sign-off waits for the ECO, whose routing check
+needs about 31 GB. Started again on the same build folder after a cut, it
 continues from the last saved stage: the tile's views are written again only
 for a newer routed tile, each closing stage starts again from its saved
 inputs, and a check that passed on a database is not run again on it. It
 runs outside CI. Run Q took about 5.5 hours on 15 cores and 47 GB
 (runs/mothwort_eq_clean_Q.rst), and a later rebuild of commit c0c1691 had
 not finished after 7.5 hours; run U's stage times are in
-runs/mothwort_eq_rebuild_U.rst, and the whole run at this commit has not
-been timed. Detailed routing of the top needs about 28 GB, so run nothing
-of that size beside it. Thread counts are pinned in the Makefile (tile 6,
+runs/mothwort_eq_rebuild_U.rst (the top's detailed routing 1 h 32 min, the
+closing stages about 1 h 30 min). On top of the 1.0 build, the ECO took
+37 min 35 s (run W), the 1.1 sign-off 36 min 28 s, and the tile's sign-off
+5 min 12 s, each beside other work. The whole run at this commit has not
+been timed, so its length and spread are not known. Detailed routing of the
+top needs about 28 GB, and the ECO's routing check (the router's checker
+over the whole region of the change) about 31 GB, so run nothing of that
+size beside either. Thread counts are pinned in the Makefile (tile 6,
 top 8 to global routing and 12 from detailed routing, the ECO 8), so that a
 rebuild repeats its result.
 
