@@ -161,7 +161,8 @@ after 1 min 17 s at 31.3 GB.
 
 The pin buffers are sized as in run V (364 BUFx2, 128 BUFx3, 10 BUFx4, 21
 BUFx4f, 33 BUFx6f); 147 BUFx4 repeaters went in, one round sufficing. The
-first routing equals that of the first attempt. The second round routed the
+first routing read as in the first attempt (784 markers in the box, the
+same held nets named; the wires were not compared). The second round routed the
 four new nets named beside ``net1381`` and ``net30744`` again with those two
 movable, and their wires came back unchanged. The 30 markers on one new net
 alone stay; sign-off's routing and DRC checks judge them.
