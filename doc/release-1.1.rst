@@ -419,9 +419,16 @@ should still know (the integration notes, Open items):
   and the hand-off 35 min 1 s, each beside other work.
 - The router's checker reads 30 markers on single new nets, which sign-off
   passes (above).
-- Flat setup at SS reads +13.5 ps on run W and +11.6 ps on run T, at
-  another endpoint (``u_correlator.sum_q[6][4]`` against a tile's
-  ``coef_q[19]`` scan input); the difference was not traced.
+- Flat timing of run W puts the tiles' registers 3.4 ps later at SS on
+  average than that of run U, the 1.0 database it started from (690.8
+  against 687.4 ps), while the top's own registers keep their mean arrival
+  (669.8 ps). So the worst 1.0 setup endpoint, a tile's ``coef_q[19]`` scan
+  input, gains: flat setup at SS goes from +11.6 to +13.5 ps (now at
+  ``u_correlator.sum_q[6][4]``), flat port skew from -20.6 to -22.1 ps, and
+  flat hold stays +10.9 ps at SS and +3.0 ps at FF. The ECO changed no
+  clock cell or clock wire (the frozen check), so the shift is taken to come through the
+  extraction of the new wires beside the tiles' clock nets; which wires was
+  not traced.
 - The ECO's routing check, the router's checker in a session of its own
   over the box of the changed nets (nearly the whole die in run W), needs
   about 31 GB: run W peaked at 31.1 GB, and a repeat of the check on run W's

@@ -288,3 +288,30 @@ Workload power at TT (``scripts/power_workloads.sh``, 19 min 58 s at 6 threads):
     idle     / workload    4.35%  (limit 15%)  PASS
     partial  / workload   28.10%  (limit 40%)  PASS
     PASS
+
+Flat timing of run U's 1.0 database with the same script and settings
+(``FLAT_OUT=build/flat_U``), for the comparison:
+
+::
+
+    Flat timing of mothwort_eq with 16 eq_tile instances
+    pass  setup  SS  clk            WNS     11.6 ps  TNS       0.0 ps  violating      0  worst at u_tile_14/coef_q[19]$_SDFFCE_PN0P_/SI
+    pass  setup  SS  reg_clk        WNS   5819.3 ps  TNS       0.0 ps  violating      0  worst at reg_rdata[29]
+    pass  setup  SS  path delay     WNS    196.1 ps  TNS       0.0 ps  violating      0  worst at _52485_/A1
+    pass  hold   SS  clk            WNS     10.9 ps  TNS       0.0 ps  violating      0  worst at u_regbank.packets[18]$_SDFFCE_PN0P_/SI
+    pass  hold   SS  reg_clk        WNS     21.7 ps  TNS       0.0 ps  violating      0  worst at u_regport.acc_wdata[1]$_DFFE_PP_/SI
+    pass  port skew SS clk: 1284 port registers, worst -20.6 ps at u_tile_10/soft_data[20]$_SDFFCE_PN0P_/CLK (663.8 ps against the mean 684.4 ps of 29680 registers), at most 50 ps
+    info  port skew SS clk: 770 port registers in the top from 671.2 to 693.3 ps
+    info  port skew SS clk: 514 port registers in tiles from 663.8 to 700.9 ps
+    info  port skew SS clk: the top's own 5152 registers average 669.8 ps, the tiles' 24528 registers 687.4 ps
+    pass  hold   FF  clk            WNS      3.0 ps  TNS       0.0 ps  violating      0  worst at u_inverter.w22[11]$_DFFE_PP_/SI
+    pass  hold   FF  reg_clk        WNS      4.1 ps  TNS       0.0 ps  violating      0  worst at u_regport.port_wdata[7]$_DFF_P_/D
+    Flat timing PASS
+
+Setup at SS is +11.6 ps on run U (at ``u_tile_14/coef_q[19]``, a tile's scan
+input, as in run Q) and +13.5 ps on run W. The top's own
+registers keep a mean clock arrival of 669.8 ps at SS in both, while the
+tiles' registers arrive at 687.4 ps on average in run U and 690.8 ps in run
+W; port skew goes from -20.6 to -22.1 ps. No clock cell or wire changed
+(sign-off's frozen check), so the shift is taken to come through the extraction of new
+wires beside the tiles' clock nets; which wires was not traced.
