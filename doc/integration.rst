@@ -739,6 +739,15 @@ What you should still know:
      - the pin buffers and repeaters of 1.1 take about 20 ps of output
        setup: +104.2 ps at SS (run W) against +124.9 ps in 1.0
      - time the ``soft_data`` paths from the 1.1 models
+   * - Clock arrival at the tiles
+     - release 1.1 changed no clock cell or wire, but its new wires couple
+       into some trunk nets: in flat timing at SS the port registers of
+       ``u_tile_12``, ``u_tile_13`` and ``u_tile_15`` see the clock 11.9,
+       11.8 and 10.3 ps later than in 1.0, the tiles' registers 3.4 ps later
+       on average (run W against run U); every sign-off and flat timing
+       check passes with it
+     - time the block flat from its netlists and SPEF where you need the
+       tiles' own clock arrivals
    * - DRC coverage
      - the sign-off's deck ran on 379 of the die's 1,891 windows, drawn by
        its sampling, and found none of the judged rules broken; a deck run

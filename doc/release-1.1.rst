@@ -419,16 +419,20 @@ should still know (the integration notes, Open items):
   and the hand-off 35 min 1 s, each beside other work.
 - The router's checker reads 30 markers on single new nets, which sign-off
   passes (above).
-- Flat timing of run W puts the tiles' registers 3.4 ps later at SS on
-  average than that of run U, the 1.0 database it started from (690.8
-  against 687.4 ps), while the top's own registers keep their mean arrival
-  (669.8 ps). So the worst 1.0 setup endpoint, a tile's ``coef_q[19]`` scan
-  input, gains: flat setup at SS goes from +11.6 to +13.5 ps (now at
-  ``u_correlator.sum_q[6][4]``), flat port skew from -20.6 to -22.1 ps, and
-  flat hold stays +10.9 ps at SS and +3.0 ps at FF. The ECO changed no
-  clock cell or clock wire (the frozen check), so the shift is taken to come through the
-  extraction of the new wires beside the tiles' clock nets; which wires was
-  not traced.
+- The new wires change the clock arrival at some tiles through coupling,
+  though no clock cell or wire changed: in flat timing at SS the tiles'
+  registers arrive 3.4 ps later on average than in run U (690.8 against
+  687.4 ps), and the port registers of ``u_tile_12``, ``u_tile_13`` and
+  ``u_tile_15`` 11.9, 11.8 and 10.3 ps later, while the top's own registers
+  keep their mean arrival (669.8 ps). The last trunk nets to ``u_tile_15`` and ``u_tile_5``
+  grow by 5 fF each, mostly coupling to pin buffer and repeater nets that
+  run beside them; the last trunk net to ``u_tile_12`` and ``u_tile_13``
+  keeps its capacitance, and the cause of their shift, in an earlier trunk
+  stage, was not traced. Every check passes with these
+  arrivals: flat setup at SS goes from +11.6 to +13.5 ps, flat port skew
+  from -20.6 to -22.1 ps, flat hold stays +10.9 ps at SS and +3.0 ps at FF,
+  and sign-off's setup, hold and port skew read as in 1.0. The ECO's routing
+  keeps no distance from clock wires.
 - The ECO's routing check, the router's checker in a session of its own
   over the box of the changed nets (nearly the whole die in run W), needs
   about 31 GB: run W peaked at 31.1 GB, and a repeat of the check on run W's

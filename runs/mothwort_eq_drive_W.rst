@@ -313,5 +313,18 @@ input, as in run Q) and +13.5 ps on run W. The top's own
 registers keep a mean clock arrival of 669.8 ps at SS in both, while the
 tiles' registers arrive at 687.4 ps on average in run U and 690.8 ps in run
 W; port skew goes from -20.6 to -22.1 ps. No clock cell or wire changed
-(sign-off's frozen check), so the shift is taken to come through the extraction of new
-wires beside the tiles' clock nets; which wires was not traced.
+(sign-off's frozen check). By tile, the mean clock arrival of the port
+registers at SS moves by +11.9 ps (``u_tile_12``), +11.8 (13), +10.3 (15),
++8.3 (5), +6.5 (14), +4.3 (0), +1.3 (10 and 11), and by under 1 ps at the
+other eight tiles. In the flat timing's extraction (``build/flat``), the last
+clock nets of the trunk to ``u_tile_15`` (``clk_match_tiles_0_4_net36298``)
+and to ``u_tile_5`` (``clk_match_tiles_0_0_net36294``) grow from 9.06 to
+14.09 fF and from 8.81 to 13.66 fF, through coupling to new wires that run
+beside them: ``pin_drive_net_12641094`` (3.98 fF), ``pin_drive_net_10841076``
+(3.58 fF) and ``pin_repeater_net_10441628`` (1.36 fF) on the first, two
+repeater nets (2.81 and 2.80 fF) and two pin buffer nets (1.94 and 1.31 fF)
+on the second. The static timing counts coupling as capacitance to ground.
+The clock net of ``u_tile_12`` and ``u_tile_13`` keeps its capacitance
+(10.84 fF), so their shift comes from an earlier stage of the trunk, which
+was not traced. The ECO's routing keeps no distance from clock wires; every
+sign-off and flat timing check still passes with these arrivals.

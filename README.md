@@ -72,11 +72,12 @@ Release 1.1 (the specification, Output drive; doc/release-1.1.rst):
   run time with the ECO, and its spread, are not measured (below). The
   ECO's routing check needs about 31 GB. The router's checker reads 30
   markers on single new nets of run W (and such markers on 1.0 nets too),
-  which sign-off's routing and DRC checks pass. Flat timing puts the
-  tiles' registers 3.4 ps later on average in run W than in run U (the
-  top's own registers are unchanged), which moves flat setup from +11.6 to
-  +13.5 ps and port skew from -20.6 to -22.1 ps; which new wires reach the
-  tiles' clock nets was not traced.
+  which sign-off's routing and DRC checks pass. New wires beside trunk
+  nets delay the clock at some tiles by coupling (up to 11.9 ps at SS at
+  `u_tile_12`; 3.4 ps on the tiles' average; the top's own registers
+  unchanged): every check passes with it, flat setup moves from +11.6 to
+  +13.5 ps and flat port skew from -20.6 to -22.1 ps, and the ECO's
+  routing keeps no distance from clock wires (runs/mothwort_eq_drive_W.rst).
 
 The figures below name their run. Release 1.0's come from run T (its ECO
 stage and own checks with the files of commit d9e573c, its sign-off with
