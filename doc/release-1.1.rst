@@ -418,21 +418,25 @@ should still know (the integration notes, Open items):
   record; the ECO itself took 37 min 35 s, the 1.1 sign-off 36 min 28 s
   and the hand-off 35 min 1 s, each beside other work.
 - The router's checker reads 30 markers on single new nets, which sign-off
-  passes (above).
-- The new wires change the clock arrival at some tiles through coupling,
-  though no clock cell or wire changed: in flat timing at SS the tiles'
-  registers arrive 3.4 ps later on average than in run U (690.8 against
-  687.4 ps), and the port registers of ``u_tile_12``, ``u_tile_13`` and
-  ``u_tile_15`` 11.9, 11.8 and 10.3 ps later, while the top's own registers
-  keep their mean arrival (669.8 ps). The last trunk nets to ``u_tile_15`` and ``u_tile_5``
-  grow by 5 fF each, mostly coupling to pin buffer and repeater nets that
-  run beside them; the last trunk net to ``u_tile_12`` and ``u_tile_13``
-  keeps its capacitance, and the cause of their shift, in an earlier trunk
-  stage, was not traced. Every check passes with these
-  arrivals: flat setup at SS goes from +11.6 to +13.5 ps, flat port skew
-  from -20.6 to -22.1 ps, flat hold stays +10.9 ps at SS and +3.0 ps at FF,
-  and sign-off's setup, hold and port skew read as in 1.0. The ECO's routing
-  keeps no distance from clock wires.
+  passes (above). Each lies by an edge of the checker's own 3.99 um squares
+  and goes away with the larger squares that sign-off's routing check uses,
+  as the run record shows.
+- Known item: the ECO's new wires delay the clock at some tiles. Its routing
+  session reads the held clock trunk without the trunk's nondefault rule
+  (twice the least spacing) and laid new wires on the track next to nine
+  trunk nets. The added coupling delays the clock at SS by 11.9 ps at
+  ``u_tile_12`` and ``u_tile_13`` (through the lower-right quarter and
+  column nets ahead of their last trunk net), by 10.3, 8.3, 6.5 and 4.3 ps
+  at ``u_tile_15``, ``u_tile_5``, ``u_tile_14`` and ``u_tile_0``, and by
+  1.3 ps at ``u_tile_10`` and ``u_tile_11`` through the slew of a shared
+  trunk net. No clock cell or wire moved, and every sign-off and flat timing
+  check passes with these arrivals: flat setup at SS goes from +11.6 to
+  +13.5 ps, flat port skew from -20.6 to -22.1 ps, flat hold stays +10.9 ps
+  at SS and +3.0 ps at FF. Sign-off's routing check holds nets with a
+  nondefault rule to the technology LEF's spacing only, so it does not
+  report the narrowed spacing. The run record "Output drive ECO with
+  repeaters and a routing check (run W)" traces each stage and lists the
+  wires concerned.
 - The ECO's routing check, the router's checker in a session of its own
   over the box of the changed nets (nearly the whole die in run W), needs
   about 31 GB: run W peaked at 31.1 GB, and a repeat of the check on run W's

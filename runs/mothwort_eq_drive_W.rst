@@ -328,3 +328,387 @@ The clock net of ``u_tile_12`` and ``u_tile_13`` keeps its capacitance
 (10.84 fF), so their shift comes from an earlier stage of the trunk, which
 was not traced. The ECO's routing keeps no distance from clock wires; every
 sign-off and flat timing check still passes with these arrivals.
+
+Clock arrival at the tiles, traced
+----------------------------------
+
+The later clock at the tiles comes from new wires that the ECO laid on the
+track next to nine nets of the clock trunk. The trunk is routed with the rule
+``CTS_NDR_0``, whose spacing is twice the least (36 nm on M3, 48 nm on M4 and
+M5), so it keeps the next track free. The ECO's routing session copies every
+held net as special wiring, which carries no nondefault rule, and the router
+then kept only the technology LEF's spacing to the trunk. On run U no 1.0 wire
+runs on the next track beside any of the 157 nets that have a nondefault rule
+for more than 1 um (40 short pieces, 1.4 um in all). On run W new wires run
+there for 317.8 um, 314.4 um of it in 20 runs of over 1 um beside nine trunk
+nets, 18 nm from the clock wire's edge on M3 and 24 nm on M5. No clock cell or
+wire changed. The 54 top-level nets on the traced paths hold the same 1,556
+shapes in both final databases.
+
+Every register of a tile moves by the same amount, within 0.1 ps, so each
+shift is made at or before the tile's clock pin. Inside the tile every net
+and cell has the same load, slew and delay in both runs, except the tile's
+first clock buffer (``clkbuf_pin``, BUFx12f) and, by up to 0.15 ps, the
+buffer after it, whose delays follow the slew at the pin. The pin's own load
+(that buffer's input) is the same.
+
+For ``u_tile_12`` and ``u_tile_13`` the arrival parts at the lower-right
+quarter net and the two column nets after it, two to four stages ahead of
+their last trunk net, which keeps its capacitance. The new coupling sits on
+the branch of the quarter net toward ``clk_trunk_lower_right_1_136273``, so
+the wire delay to that buffer grows by 2.7 ps while its two other branches
+gain 0.1 and 0.35 ps. The larger load of ``clk_trunk_lower_right_1_1_net36272``
+then raises the slew at the column buffer's input from 23.5 to 32.4 ps, which
+with the buffer's own 1.0 fF of extra load adds 3.2 ps to its delay. The slew is restored within the next two
+buffers, so both tiles see the same slew at their pins and the whole shift
+passes into them as an offset. The table gives the late path at SS with the
+5% derate, which moves 12.4 ps at the pin, and the flat timing's port skew
+reads the mean of early and late, 11.9 ps. Stages from the ``clk`` port to
+``clk_trunk_lower_right_branch_436278`` are equal in both runs.
+
+.. list-table:: Clock path to ``u_tile_12`` and ``u_tile_13`` at SS, late, run U then run W
+   :header-rows: 1
+
+   * - Driver
+     - Net it drives
+     - Extracted C (fF)
+     - Driver input slew (ps)
+     - Driver delay (ps)
+     - Wire delay to the next pin (ps)
+     - Arrival change at the next pin (ps)
+   * - ``clk_trunk_lower_right_branch_536277`` (BUFx12)
+     - ``clk_trunk_lower_right_branch_5_net36276``
+     - 11.83, 11.87
+     - 42.3, 42.3
+     - 36.72, 36.73
+     - 11.98, 12.02
+     - +0.04
+   * - ``clk_trunk_lower_right36276`` (BUFx12, SLVT)
+     - ``clk_trunk_lower_right_net36275``
+     - 24.32, 26.66
+     - 43.0, 43.2
+     - 36.48, 36.88
+     - 9.21, 11.89
+     - +3.13
+   * - ``clk_trunk_lower_right_1_136273`` (BUFx12)
+     - ``clk_trunk_lower_right_1_1_net36272``
+     - 5.89, 9.42
+     - 44.6, 51.4
+     - 35.91, 38.28
+     - 5.33, 7.72
+     - +7.90
+   * - ``clk_trunk_lower_right_1_column36272`` (BUFx12)
+     - ``clk_trunk_lower_right_1_column_net36271``
+     - 2.87, 3.85
+     - 23.5, 32.4
+     - 28.88, 32.11
+     - 1.70, 2.10
+     - +11.52
+   * - ``clk_match_tiles_1_336306`` (BUFx12)
+     - ``clk_match_tiles_1_3_net36305``
+     - 1.65, 1.90
+     - 14.3, 16.0
+     - 25.31, 26.01
+     - 1.16, 1.24
+     - +12.30
+   * - ``clk_match_tiles_0_336298`` (BUFx12)
+     - ``clk_match_tiles_0_3_net36297``
+     - 10.84, 10.85
+     - 12.4, 12.7
+     - 29.27, 29.37
+     - 6.02, 6.03 (``u_tile_12``); 12.58, 12.58 (``u_tile_13``)
+     - +12.41
+   * - ``u_tile_12/clkbuf_pin`` (BUFx12f)
+     - ``u_tile_12/clk_pin``, inside the tile
+     - same
+     - 32.0, 32.0
+     - 24.89, 24.89
+     - 7.21, 7.21
+     - +12.42
+
+The other tiles confirm the run record. The last trunk nets to ``u_tile_15``
+and ``u_tile_14`` and to ``u_tile_5`` and ``u_tile_0`` gain 5.0 and 4.9 fF,
+and the match and column nets before them 0.6 to 0.7 fF each. There the slew
+at the tile's pin rises as well (to 54.2 ps at ``u_tile_15`` and 54.5 ps at
+``u_tile_5``), which slows the tile's first buffer by 1.6 to 2.2 ps, so the
+registers move more than the pin. ``u_tile_10`` and ``u_tile_11`` share only
+the lower-right quarter net. Its extra 2.3 fF raises the slew at their next
+buffer from 45.8 to 48.4 ps and moves them by 1.4 ps, with no wire of their
+own branch changed. Two upper-left trunk nets lose 0.2 fF with no changed wire
+within two tracks or crossing them on the next layer. That cause, worth 0.4
+to 0.7 ps at tiles 1 to 4, was not traced further.
+
+.. list-table:: Clock shift by tile at SS, run U to run W
+   :header-rows: 1
+
+   * - Tiles
+     - Port registers, flat mean (ps)
+     - Tile clock pin, late (ps)
+     - Slew at the pin (ps)
+     - Trunk nets that changed, extracted C (fF)
+   * - ``u_tile_12``, ``u_tile_13``
+     - +11.9, +11.8
+     - +12.4
+     - 32.0 and 45.4, unchanged
+     - ``clk_trunk_lower_right_net36275`` 24.32 to 26.66,
+       ``clk_trunk_lower_right_1_1_net36272`` 5.89 to 9.42,
+       ``clk_trunk_lower_right_1_column_net36271`` 2.87 to 3.85,
+       ``clk_match_tiles_1_3_net36305`` 1.65 to 1.90
+   * - ``u_tile_15``, ``u_tile_14``
+     - +10.3, +6.5
+     - +8.3, +4.9
+     - 39.0 to 54.2, 29.1 to 36.9
+     - ``clk_trunk_lower_right_net36275`` as above,
+       ``clk_trunk_lower_right_2_column_net36273`` 2.54 to 3.12,
+       ``clk_match_tiles_1_4_net36306`` 1.38 to 1.94,
+       ``clk_match_tiles_0_4_net36298`` 9.06 to 14.09
+   * - ``u_tile_5``, ``u_tile_0``
+     - +8.3, +4.3
+     - +6.2, +2.8
+     - 39.5 to 54.5, 28.6 to 35.8
+     - ``clk_match_tiles_1_0_net36302`` 1.24 to 1.92,
+       ``clk_match_tiles_0_0_net36294`` 8.81 to 13.66
+   * - ``u_tile_10``, ``u_tile_11``
+     - +1.3
+     - +1.4
+     - unchanged
+     - ``clk_trunk_lower_right_net36275`` only, through the slew
+   * - ``u_tile_1`` to ``u_tile_4``
+     - -0.4 to -0.7
+     - -0.4 to -0.7
+     - unchanged
+     - ``clk_trunk_upper_left_branch_3_net36266`` 5.94 to 5.75,
+       ``clk_trunk_upper_left_0_1_net36258`` 6.43 to 6.23
+   * - ``u_tile_6`` to ``u_tile_9``
+     - 0.0
+     - 0.0
+     - unchanged
+     - none
+
+The new nets beside the trunk, on the same layer and parallel to it, are
+these. Each runs on the next track unless the table says otherwise. The new
+wires also screen part of the coupling to older neighbours, so a net grows by
+less than its new coupling (``clk_match_tiles_0_0_net36294`` gains 8.9 fF of
+new coupling and grows by 4.9 fF).
+
+.. list-table:: New wires beside the trunk in run W
+   :header-rows: 1
+
+   * - Trunk net
+     - New net
+     - Layer
+     - Run beside (um)
+     - Coupling (fF)
+   * - ``clk_trunk_lower_right_net36275``
+     - ``pin_repeater_net_7941603``;
+       ``pin_drive_net_23641204``;
+       ``pin_drive_net_18941157``;
+       ``pin_drive_net_18041148``, two tracks away
+     - M5; M5; M4; M5
+     - 24.1; 6.7; 3.5; 42.0
+     - 2.64; 0.73; 0.35; 0.70
+   * - ``clk_trunk_lower_right_1_1_net36272``
+     - ``pin_drive_net_18041148``;
+       ``pin_drive_net_23641204``, two tracks away
+     - M5
+     - 42.5; 42.0
+     - 4.65; 1.75
+   * - ``clk_trunk_lower_right_1_column_net36271``
+     - ``pin_drive_net_23641204``
+     - M5
+     - 14.4
+     - 1.55
+   * - ``clk_match_tiles_1_3_net36305``
+     - ``pin_drive_net_23641204``
+     - M5
+     - 3.7
+     - 0.41
+   * - ``clk_trunk_lower_right_2_column_net36273``
+     - ``pin_repeater_net_8041604``; ``pin_repeater_net_8641610``
+     - M5
+     - 6.1; 2.6
+     - 0.66; 0.28
+   * - ``clk_match_tiles_1_4_net36306``
+     - ``pin_repeater_net_8141605``; ``pin_repeater_net_8641610``
+     - M5
+     - 6.3; 2.2
+     - 0.68; 0.24
+   * - ``clk_match_tiles_0_4_net36298``
+     - ``pin_drive_net_12641094``; ``pin_drive_net_10841076``;
+       ``pin_repeater_net_10441628``; ``pin_drive_net_11141079``
+     - M3
+     - 42.0; 38.0; 14.3; 3.8
+     - 3.98; 3.58; 1.36; 0.45
+   * - ``clk_match_tiles_1_0_net36302``
+     - ``pin_repeater_net_14441668``
+     - M5
+     - 9.2
+     - 0.99
+   * - ``clk_match_tiles_0_0_net36294``
+     - ``pin_repeater_net_13541659``; ``pin_repeater_net_13741661``;
+       ``pin_drive_net_41841386``; ``pin_drive_net_41041378``
+     - M3
+     - 29.6; 29.6; 20.5; 13.8
+     - 2.81; 2.80; 1.94; 1.31
+
+The clock paths were read in OpenSTA at SS with the flat timing's netlists,
+constraints and extracted parasitics (``build/flat_U`` for run U and
+``build/flat`` for run W, whose top SPEF equals the power folder's apart from
+its date). No extraction was run again. The wires were compared in the DEF
+written with each final database, and the trunk nets' shapes were also read
+from both databases:
+
+::
+
+    scripts/trace/clock_path.sh U
+    scripts/trace/clock_path.sh W
+    python3 scripts/trace/clock_path_compare.py build/trace_clock/U/tile_paths.rpt build/trace_clock/W/tile_paths.rpt
+    python3 scripts/trace/spef_coupling.py build/flat_U/mothwort_eq.spef build/flat/mothwort_eq.spef NET...
+    python3 scripts/trace/clock_wires.py build/orfs/mothwort_eq/results/asap7/mothwort_eq/base/6_final.def \
+        build/eco_drive/results/asap7/mothwort_eq/base/6_final.def NET... --changed build/trace_clock/changed_nets.txt
+
+Each clock path session took about 2 min and 5.6 GB. Only the late path at
+SS was traced stage by stage. The early path, TT and FF were not. Sign-off's
+routing check holds nets with a nondefault rule to the LEF's spacing, as its
+own note on run W says, so neither it nor the router's checker reports the
+narrowed spacing. The fix is to keep the held clock wires' rule in the ECO's
+routing session, one free track on either side on M2 to M7, and to check the
+copied wires against it.
+
+The router's checker on new nets
+--------------------------------
+
+The checker's report of run W is
+``build/eco_drive/objects/asap7/mothwort_eq/base/route_changed/check.rpt``,
+from the second round (``check_2.log``), which wrote over the first round's.
+It holds 778 markers in the box from (19.66, -2.00) to (602.21, 302.39) um.
+Sorted against the 1,259 nets whose wires differ between the two final
+databases, 30 markers name one changed net alone (nine nets at nine places),
+none names a changed net and another net, 687 name one 1.0 net alone and 61
+name two 1.0 nets.
+
+Every one of the 778 markers lies within 60 nm of an edge of the checker's
+own squares, which are 7 by 7 gcells, 3.99 um counted from the die's corner.
+The checker cuts the wires at a square's edge, and what is left of a wire by
+its via reads as a line end (end-of-line keep-out and spacing), as a second
+shape of the same net too close to the first (Metal Spacing), or as a sliver
+(Min Width). The 30 lie 8 to 46 nm from an edge. The checker was run again
+with ``scripts/trace/checker_tiles.tcl`` over each of the nine places, on the
+square that holds it and one square around. With the flow's 3.99 um squares
+it found the 30 again. With squares of 17, 21.3 and 13.1 um it found none of
+them.
+
+Sign-off's routing check runs the same checker with 17 um squares, on the
+wires read again from a DEF, and keeps a marker only if it is also found with
+21.3 and 13.1 um squares. Its KLayout deck reads the merged metal, in which
+no cut exists. Two of the nine places (``soft_data[38]`` and
+``pin_drive_net_42941397``) lie in windows that the deck checked on run W,
+with no marker of a rule that sign-off judges. The other seven lie outside
+its 379 windows, as placed from the shapes in each window's GDS.
+
+The same kinds of markers name nets of release 1.0 whose wires the ECO did not
+touch (687 on one net and 61 on two). On run U's 1.0 database the checker
+found 29 of them, one of each rule, layer and number of nets, with the flow's
+squares, and none of the 29 with 17 or 21.3 um squares. Seventeen were also
+checked with 13.1 um squares and none was found. That pass stopped at its
+30 min limit (peak 9.5 GB) before the other twelve. The markers are therefore
+made by the checker's cut, not by the wires, which is why routing the nets
+again in the first attempt left them in place.
+
+.. list-table:: Markers on one new net alone in run W's check
+   :header-rows: 1
+
+   * - Checker rule
+     - Layer
+     - Markers
+     - Nets
+     - Rule in the technology LEF
+     - Box (nm)
+     - From a square's edge (nm)
+   * - Lef58EolKeepOut
+     - M2
+     - 3
+     - ``pin_drive_net_5941027``
+     - ``EOLKEEPOUT 0.025 EXTENSION 0.0 0.0125 0.031 CORNERONLY``
+     - 8 x 18
+     - 12 to 30
+   * - Lef58EolKeepOut
+     - M3
+     - 7
+     - ``pin_drive_net_42541393`` (3), ``soft_data[460]`` (4)
+     - ``EOLKEEPOUT 0.025 EXTENSION 0.0 0.0125 0.031 CORNERONLY``
+     - up to 18 x 30
+     - 12 to 30
+   * - Lef58EolKeepOut
+     - M4
+     - 6
+     - ``pin_drive_net_13141099``
+     - ``EOLKEEPOUT 0.025 EXTENSION 0.048 0.02425 0.048 CORNERONLY``
+     - up to 42 x 24
+     - 12 to 36
+   * - Lef58EolKeepOut
+     - M6
+     - 3
+     - ``soft_data[38]``
+     - ``EOLKEEPOUT 0.05 EXTENSION 0.048 0.03225 0.048 CORNERONLY``
+     - 18 x 32
+     - 14 to 46
+   * - Lef58SpacingEndOfLine
+     - M4
+     - 1
+     - ``pin_drive_net_13141099``
+     - ``SPACING 0.024 ENDOFLINE 0.025 WITHIN 0.04 ENDTOEND 0.04``
+     - 2 x 24
+     - 12
+   * - Lef58SpacingEndOfLine
+     - M6
+     - 1
+     - ``soft_data[38]``
+     - ``SPACING 0.032 ENDOFLINE 0.0375 WITHIN 0.04 ENDTOEND 0.04``
+     - 18 x 32
+     - 14
+   * - Metal Spacing
+     - M2, M3
+     - 1, 2
+     - ``pin_drive_net_5941027``; ``pin_drive_net_42541393``, ``soft_data[460]``
+     - ``SPACING 0.018``
+     - 8 x 18; 18 x 17, 18 x 2
+     - 12
+   * - Metal Spacing
+     - M4, M6
+     - 1, 1
+     - ``pin_drive_net_13141099``; ``soft_data[38]``
+     - ``SPACING 0.024``; ``SPACING 0.032``
+     - 2 x 24; 18 x 32
+     - 12; 14
+   * - Min Width
+     - M2
+     - 1
+     - ``pin_repeater_net_9341617``
+     - ``WIDTH 0.018``
+     - 5 x 18
+     - 8
+   * - Min Width
+     - M3
+     - 3
+     - ``pin_drive_net_41941387``, ``pin_drive_net_42341391``,
+       ``pin_drive_net_42941397``
+     - ``WIDTH 0.018``
+     - 18 x 11
+     - 8
+
+The ECO's check passes single-net markers by their count of nets. It would
+pass them on the same ground as sign-off if it repeated the check with a
+second square size. The commands, run on the final databases of runs W and U
+(1 min 28 s and 1.9 GB on run W):
+
+::
+
+    python3 scripts/trace/checker_markers.py build/eco_drive/objects/asap7/mothwort_eq/base/route_changed/check.rpt \
+        build/trace_clock/changed_nets.txt --places build/trace_clock/checker/places_W.txt
+    TRACE_ODB=build/eco_drive/results/asap7/mothwort_eq/base/6_final.odb TRACE_OUT=build/trace_clock/checker/W \
+        TRACE_PLACES=build/trace_clock/checker/places_W.txt TRACE_SQUARES="flow 17 21.3 13.1" \
+        openroad -no_init -no_splash -threads 4 -exit scripts/trace/checker_tiles.tcl
+
+Sign-off was not run. The deck's windows were placed from their GDS, and
+only the nine places and 29 of the 1.0 markers were checked again.
