@@ -18,7 +18,8 @@ TOP_RESULTS = build/orfs/mothwort_eq/results/asap7/mothwort_eq/base
   floorplan-check flow-check tile-final views top-final signoff \
   signoff-tile signoff-top signoff-drive eco-drive scan-shift scan-shift-tile scan-shift-top \
   four-state four-state-rtl four-state-gates power flat-timing figures output-drive \
-  output-drive-1.0 pictures proofs clean
+  output-drive-1.0 pictures proofs clean eco-power-tile views-power eco-power-top \
+  signoff-power-tile signoff-power-top power-breakdown flat-timing-1.1 clock-compare
 
 all: ci
 
@@ -168,14 +169,40 @@ signoff-top: top-final signoff-tile | eco-drive
 signoff-drive: eco-drive signoff-tile
 	$(call once,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(STAMPS)/signoff-tile,signoff run signoff/mothwort_eq_drive.toml --out build/signoff/mothwort_eq_drive -j $(JOBS))
 
+# Release 1.2: the power ECO on a copy of the tile of both releases, its
+# views, then the power ECO on a copy of the 1.1 top with that tile
+POWER_TILE_RESULTS = build/eco_power_tile/results/asap7/eq_tile/base
+POWER_TOP_RESULTS = build/eco_power_top/results/asap7/mothwort_eq/base
+POWER_TILE_VIEWS = build/views_power
+
+eco-power-tile: tile-final
+	$(MAKE) -f flow/eq_tile.mk eco-power NUM_CORES=$(ECO_CORES)
+
+views-power: eco-power-tile
+	$(MAKE) -f flow/eq_tile.mk views-power NUM_CORES=$(TILE_CORES)
+
+eco-power-top: eco-drive views-power
+	$(MAKE) -f flow/mothwort_eq.mk eco-power NUM_CORES=$(ECO_CORES)
+
+signoff-power-tile: eco-power-tile
+	$(call once,$(POWER_TILE_RESULTS)/6_final.odb $(POWER_TILE_RESULTS)/6_final.gds,signoff run signoff/eq_tile_power.toml --out build/signoff/eq_tile_power -j $(JOBS))
+
+signoff-power-top: eco-power-top signoff-power-tile
+	$(call once,$(POWER_TOP_RESULTS)/6_final.odb $(POWER_TOP_RESULTS)/6_final.gds $(STAMPS)/signoff-power-tile,signoff run signoff/mothwort_eq_power.toml --out build/signoff/mothwort_eq_power -j $(JOBS))
+
+# The design's own checks run on the release 1.2 databases
+RELEASE_TILE = $(POWER_TILE_RESULTS)
+RELEASE_TOP = $(POWER_TOP_RESULTS)
+release_tile = FLAT_TILE_ODB=$(RELEASE_TILE)/6_final.odb FLAT_TILE_NETLIST=$(RELEASE_TILE)/6_final.v
+
 # Scan chains shifted on the final netlists, the tile's beside the top's flow
 scan-shift: scan-shift-tile scan-shift-top
 
-scan-shift-tile: tile-final
-	$(call once,$(TILE_RESULTS)/6_final.v,SCAN_THREADS=$(JOBS) scripts/scan_shift.sh tile)
+scan-shift-tile: eco-power-tile
+	$(call once,$(RELEASE_TILE)/6_final.v,SCAN_THREADS=$(JOBS) SCAN_TILE_NETLIST=$(RELEASE_TILE)/6_final.v scripts/scan_shift.sh tile)
 
-scan-shift-top: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.v,SCAN_THREADS=$(JOBS) SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/scan_shift.sh top)
+scan-shift-top: eco-power-top
+	$(call once,$(RELEASE_TOP)/6_final.v $(RELEASE_TILE)/6_final.v,SCAN_THREADS=$(JOBS) SCAN_TILE_NETLIST=$(RELEASE_TILE)/6_final.v SCAN_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/scan_shift.sh top)
 
 # No control output unknown after reset, on the RTL and the final netlists
 four-state: four-state-rtl four-state-gates
@@ -183,25 +210,44 @@ four-state: four-state-rtl four-state-gates
 four-state-rtl:
 	scripts/four_state.sh rtl
 
-four-state-gates: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.v,FOUR_STATE_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/four_state.sh gates)
+four-state-gates: eco-power-top
+	$(call once,$(RELEASE_TOP)/6_final.v $(RELEASE_TILE)/6_final.v,FOUR_STATE_TILE_NETLIST=$(RELEASE_TILE)/6_final.v FOUR_STATE_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/four_state.sh gates)
 
 # Workload power of both levels at TT, and its ratios
-power: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.odb,POWER_THREADS=$(JOBS) POWER_TOP_NETLIST=$(ECO_RESULTS)/6_final.v POWER_TOP_ODB=$(ECO_RESULTS)/6_final.odb scripts/power_workloads.sh)
+power: eco-power-top
+	$(call once,$(RELEASE_TOP)/6_final.odb $(RELEASE_TILE)/6_final.odb,POWER_THREADS=$(JOBS) POWER_TILE_NETLIST=$(RELEASE_TILE)/6_final.v POWER_TILE_ODB=$(RELEASE_TILE)/6_final.odb POWER_TOP_NETLIST=$(RELEASE_TOP)/6_final.v POWER_TOP_ODB=$(RELEASE_TOP)/6_final.odb scripts/power_workloads.sh)
+
+# Power of the full-load workload by level, unit and class
+power-breakdown: power
+	POWER_THREADS=$(JOBS) POWER_TILE_NETLIST=$(RELEASE_TILE)/6_final.v POWER_TOP_NETLIST=$(RELEASE_TOP)/6_final.v \
+	  scripts/power_breakdown.sh
 
 # Flat timing across the hierarchy, and the SLVT share, utilization and port
 # skew of both levels
-flat-timing: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.odb,FLAT_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/flat_timing.sh)
+flat-timing: eco-power-top
+	$(call once,$(RELEASE_TOP)/6_final.odb $(RELEASE_TILE)/6_final.odb,$(release_tile) FLAT_TOP_ODB=$(RELEASE_TOP)/6_final.odb FLAT_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/flat_timing.sh)
 
-figures: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.odb,FIGURES_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/design_figures.sh)
+# Flat timing of release 1.1, and the clock of release 1.2 against it: the
+# capacitance of every clock net of both levels and the flat clock arrival
+# at each port register, which may move by 2 ps at most
+flat-timing-1.1: eco-drive
+	$(call once,$(ECO_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb,FLAT_OUT=build/flat_1.1 FLAT_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/flat_timing.sh)
 
-# Transition, slew and budgets at the top's output pins, on the 1.1 database
+clock-compare: flat-timing flat-timing-1.1
+	python3 scripts/clock_compare.py \
+	  --def $(ECO_RESULTS)/6_final.def $(RELEASE_TOP)/6_final.def \
+	  --spef build/flat_1.1/mothwort_eq.spef build/flat/mothwort_eq.spef \
+	  --def $(TILE_RESULTS)/6_final.def $(RELEASE_TILE)/6_final.def \
+	  --spef build/flat_1.1/eq_tile.spef build/flat/eq_tile.spef \
+	  --skew build/flat_1.1/port_skew_SS.txt build/flat/port_skew_SS.txt | tee build/clock_compare.txt
+
+figures: eco-power-top
+	$(call once,$(RELEASE_TOP)/6_final.odb $(RELEASE_TILE)/6_final.odb,$(release_tile) FIGURES_TILE_ODB=$(RELEASE_TILE)/6_final.odb FIGURES_TOP_ODB=$(RELEASE_TOP)/6_final.odb FLAT_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/design_figures.sh)
+
+# Transition, slew and budgets at the top's output pins, on the 1.2 database
 # and, for the comparison, on the 1.0 database
-output-drive: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.odb,DRIVE_ODB=$(ECO_RESULTS)/6_final.odb DRIVE_OUT=build/output_drive DRIVE_PARALLEL=3 DRIVE_THREADS=3 scripts/output_drive.sh)
+output-drive: eco-power-top
+	$(call once,$(RELEASE_TOP)/6_final.odb,DRIVE_ODB=$(RELEASE_TOP)/6_final.odb DRIVE_VIEWS=$(POWER_TILE_VIEWS) DRIVE_OUT=build/output_drive DRIVE_PARALLEL=3 DRIVE_THREADS=3 scripts/output_drive.sh)
 
 output-drive-1.0: top-final
 	DRIVE_ODB=$(TOP_RESULTS)/6_final.odb DRIVE_OUT=build/output_drive_1.0 DRIVE_PARALLEL=3 DRIVE_THREADS=3 \
@@ -209,28 +255,33 @@ output-drive-1.0: top-final
 	test -s build/output_drive_1.0/output_drive.csv
 
 # Picture of the routed top for the run records, its own wires over the tiles
-pictures: eco-drive
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.gds runs/mothwort_eq_routed.png --depth 1
+pictures: eco-power-top
+	$(PYTHON_EXE) scripts/layout_picture.py $(RELEASE_TOP)/6_final.gds runs/mothwort_eq_routed.png --depth 1
 
-# Every level from a clean checkout to GDS, the 1.1 ECO, sign-off of the tile,
-# the 1.0 top and the ECO, and the design's own checks on the 1.1 database.
-# Run it with -k to see every failure in one pass, and with -j 4 so that
-# independent steps run side by side.
-signoff: signoff-tile signoff-top signoff-drive scan-shift four-state power flat-timing figures output-drive
+# Every level from a clean checkout to GDS, the 1.1 and 1.2 ECOs, sign-off of
+# release 1.2 at both levels and the design's own checks on its databases.
+# The sign-offs of releases 1.0 and 1.1 (signoff-tile, signoff-top and
+# signoff-drive) stay targets of their own. Run it with -k to see every
+# failure in one pass, and with -j 4 so that independent steps run side by
+# side.
+signoff: signoff-power-tile signoff-power-top scan-shift four-state power flat-timing clock-compare figures \
+  output-drive
 
 clean:
-	rm -rf build/orfs build/eco_drive build/signoff build/stamps build/views build/views.placed
+	rm -rf build/orfs build/eco_drive build/eco_power_tile build/eco_power_top build/signoff build/stamps \
+	  build/views build/views.placed build/views_power
 
 # Views for chip integration from the routed databases, then their read-back
-# Build the routed levels and the tile's views first. HANDOFF_TOP_RESULTS (the
-# 1.1 database by default), TILE_RESULTS
-# and HANDOFF_TILE_VIEWS name the folders that the views are made from.
-HANDOFF_TILE_VIEWS ?= build/views
+# Build the routed levels and the tile's views first. HANDOFF_TOP_RESULTS,
+# HANDOFF_TILE_RESULTS and HANDOFF_TILE_VIEWS name the folders that the views
+# are made from, those of release 1.2 by default.
+HANDOFF_TILE_VIEWS ?= $(POWER_TILE_VIEWS)
+HANDOFF_TILE_RESULTS ?= $(RELEASE_TILE)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_DIR ?= build/handoff_check
 HANDOFF_THREADS ?= 3
-HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
-handoff_settings = HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_TILE_RESULTS=$(TILE_RESULTS) \
+HANDOFF_TOP_RESULTS ?= $(RELEASE_TOP)
+handoff_settings = HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_TILE_RESULTS=$(HANDOFF_TILE_RESULTS) \
   HANDOFF_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
 

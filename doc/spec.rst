@@ -986,6 +986,53 @@ closing stages' 10 ps and output hold 5 ps. Its own sign-off configuration
 (``signoff/mothwort_eq_drive.toml``) holds the logic, pins, pin order,
 outline, clock tree and placement of the 1.0 database.
 
+Power recovery (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closure sized the tile's cells for its worst paths, while most of its logic
+keeps far more than the 10 ps of closing margin: at full load the tiles draw
+181.0 mW of release 1.1's 212.7 mW, and their XNOR2x2 cells alone, the
+multipliers' partial products, take 34.1 mW (the run record "Power
+breakdown of the full-load workload (run W)"). Release 1.2 gives those cells
+back the drive that they do not need, as an ECO on a copy of the released
+tile (``eco/power_tile.tcl``, ``make eco-power-tile``):
+
+1. The tile's routed database is extracted and timed at SS in a session of
+   its own (``eco/power_select.tcl``), where the estimate reads the same
+   40.6 ps of setup slack as sign-off.
+2. Each cell with slack, most slack first, takes the smallest drive of its
+   own function and threshold voltage that is no wider, has no more input
+   capacitance on any pin, keeps 15 ps of setup slack on every path through
+   it and leaves every pin of its output net under 100 ps. The 15 ps are the
+   10 ps of closing margin and 5 ps for the stubs to the resized pins. The
+   flow's own list of cells that it does not use (the kit's xp cells among
+   them) does not bind here, since these cells are placed into sites that
+   the larger cells held and are routed with the rest held.
+3. The clock network, the registers, and every cell between a data input
+   and its first registers or between the last registers and an output keep
+   their sizes, so that the tile's clock tree and the timing of its ports
+   stay as release 1.0 gives them to the top.
+4. A resized cell keeps its origin and orientation. Its nets are routed
+   again with every other wire held, and no new wire may run on the track
+   next to a clock wire, which the trunk's nondefault rule keeps free. The
+   router's checker then reads the new wires beside the held ones in parts
+   of 20 um, as in release 1.1. Fill takes the freed sites, and the final
+   report and GDS are made as the flow's own stages make them.
+
+The 1.2 tile's views must keep the 1.0 abstract byte for byte and every
+arc of its timing views within 1 ps (``scripts/compare_views.py``), and the
+1.2 top takes them with the 1.2 tile's GDS. The top keeps its cells: its
+power lies in the switching of the sample bus and coefficient broadcast
+wires and in its clock, and shrinking every top buffer and inverter that
+keeps its slack would save 0.23 mW (``eco/power_top.tcl``). Release 1.2's
+targets are a full-load power of at most 202.0 mW at TT, the closing margins
+of 1.1 (setup at least 10 ps at SS at both levels, hold at least 6 ps in the
+tile and no worse than 3.0 ps at the top), and no flat clock arrival at a
+port register moved by more than 2 ps against 1.1 (``scripts/clock_compare.py``).
+The sign-off configurations ``signoff/eq_tile_power.toml`` and
+``signoff/mothwort_eq_power.toml`` hold the logic, pins, pin order, outline,
+clock tree and placement of the released databases.
+
 Power
 -----
 

@@ -15,16 +15,77 @@ set route_changed_script [file normalize [info script]]
 # a new one: run V's routing session read 0 violations where sign-off found 8
 # end-of-line markers between held and new wires. So once the new wires are
 # back, the router's checker runs in a third session on the whole database,
-# over the box of the changed nets' guides; the held nets that it names beside
-# a changed net become movable, and the changed nets that it names are routed
-# again, up to three rounds. Markers between held nets alone stand in the
-# database as it came and are not counted, nor are markers on one net alone
-# (see route_changed_check).
+# over the changed nets' guides and the new wires with 2 um around them; the
+# held nets that it names beside a changed net become movable, and the
+# changed nets that it names are routed again, up to three rounds. Markers
+# between held nets alone stand in the database as it came and are not
+# counted, nor are markers on one net alone (see route_changed_check).
+#
+# New wires keep off the tracks beside clock wires. In release 1.1 new wires
+# ran beside the last trunk nets to two tiles and moved the clock at the
+# tiles' port registers by up to 11.9 ps. In the second session each held
+# clock wire carries an obstruction as wide as the tracks to keep free, and
+# once the wires are back, a new wire that runs beside a clock wire for more
+# than a set length stops the procedure. Clock nets never become movable.
 #
 # Call global_route -start_incremental before the edits, and route the nets
 # before the fill goes back. A held wire can cover every access point of a new
 # cell's pin; the nets named in such violations are then laid again, up to
 # movable_limit of them, and with the default of 0 the procedure stops instead.
+
+# Settings, unless the environment gives them
+#
+# ROUTE_CHANGED_CHECK_PART is the side in microns of the grid squares that cut
+# the checker's area into parts. The checker's peak memory grows with a
+# part's area and with the shapes in it, and each part costs a few seconds of
+# reading. Measured with 546 nets on the tile (4 threads) and with run W's
+# 1,259 changed nets on the top (8 threads), on the final databases:
+#
+#   Side (um)   Tile parts   Peak (GB)   Time (s)   Top parts   Peak (GB)   Time (s)
+#   10          58           3.6         447
+#   15          29           4.5         259
+#   20          19           5.6         191        118         2.5         285
+#   25          12           8.1         160        102         2.6         240
+#   50          4            13.9        100        43          3.5         119
+#   100                                             17          5.5         70
+#   whole box                                       1           31          about 120
+#
+# The default keeps the dense tile near 6 GB. The top, whose area is mostly
+# tiles, is checked in under half the time with 50 um parts, at 3.5 GB.
+#
+# ROUTE_CHANGED_CLOCK_GAP is the number of tracks kept free on either side of
+# a clock wire on ROUTE_CHANGED_CLOCK_LAYERS, 0 to keep none. A new wire may
+# run beside a clock wire for ROUTE_CHANGED_CLOCK_RUN microns at most, which
+# leaves room for the openings over the changed nets' pins.
+foreach {name value} {
+  ROUTE_CHANGED_CHECK_PART 20
+  ROUTE_CHANGED_CLOCK_GAP 1
+  ROUTE_CHANGED_CLOCK_LAYERS {M2 M3 M4 M5 M6 M7}
+  ROUTE_CHANGED_CLOCK_RUN 0.5
+} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+
+# Peak resident memory of this session in GB
+proc route_changed_peak {} {
+  set file [open /proc/self/status r]
+  set status [read $file]
+  close $file
+  if {![regexp {VmHWM:\s+(\d+) kB} $status - peak]} {
+    error "route_changed: no peak memory in /proc/self/status"
+  }
+  return [format %.1f [expr {$peak / 1048576.0}]]
+}
+
+# Across direction, pitch across and width of a routing layer in the keep-out
+proc route_changed_layer {layer} {
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [list y [$layer getPitchY] [$layer getWidth]]
+  }
+  return [list x [$layer getPitchX] [$layer getWidth]]
+}
 
 # Run one of this script's sessions on a database written for it
 proc route_changed_session {work kind log} {
@@ -42,6 +103,55 @@ proc route_changed_session {work kind log} {
   if {[catch {close $pipe}]} {
     error "route_changed_nets: the $kind session failed, see $log"
   }
+}
+
+# Held signal nets whose pins all lie within 2 um of a violation of a report,
+# other than the given nets and clock nets. Only such short nets are taken,
+# since a movable net must stay inside the area that the route session keeps.
+proc route_changed_around {report taken} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $report r]
+  set text [read $file]
+  close $file
+  set boxes {}
+  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list [expr {round(($x1 - 2) * $dbu)}] [expr {round(($y1 - 2) * $dbu)}] \
+      [expr {round(($x2 + 2) * $dbu)}] [expr {round(($y2 + 2) * $dbu)}]]
+  }
+  set found {}
+  foreach instance [$block getInsts] {
+    set box [$instance getBBox]
+    foreach near $boxes {
+      lassign $near x1 y1 x2 y2
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
+        continue
+      }
+      foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+            || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set name [$net getName]
+        if {$name in $taken || $name in $found} {
+          continue
+        }
+        set inside 1
+        foreach other [$net getITerms] {
+          set pin [[$other getInst] getBBox]
+          if {[$pin xMin] < $x1 || [$pin xMax] > $x2 || [$pin yMin] < $y1 || [$pin yMax] > $y2} {
+            set inside 0
+            break
+          }
+        }
+        if {$inside} {
+          lappend found $name
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # Route the named nets in the second session, the movable ones free too;
@@ -72,17 +182,41 @@ proc route_changed_route {work names movable movable_limit round} {
       break
     }
 
+    # Accept violations against obstructions alone: the keep-out's
+    # obstructions exist only in this session, and the router's checker reads
+    # the copied wires next against the real layout
+    set file [open $work/drc.rpt r]
+    set report [read $file]
+    close $file
+    set real 0
+    foreach line [split $report \n] {
+      if {[string match "*srcs:*" $line] && ![regexp {^\s*srcs:(\s*obstruction:)+\s*(net:\S+\s*)?$} $line]} {
+        incr real
+      }
+    }
+    if {$real == 0} {
+      puts "route_changed_nets: $violations violations against obstructions alone, left to the checker"
+      break
+    }
+
     # Find the held nets in the remaining violations
     set file [open $work/drc.rpt r]
     set blockers {}
     foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
       set net [$block findNet $name]
       if {$net ne "NULL" && $name ni $names && $name ni $movable && $name ni $blockers
-          && [$net getSigType] ni {POWER GROUND}} {
+          && [$net getSigType] ni {POWER GROUND CLOCK}} {
         lappend blockers $name
       }
     }
     close $file
+
+    # With only supply or changed nets named, free the held nets on the cells
+    # around each violation, so that the router can take another way. A new
+    # wire against a supply via by a pin is such a case.
+    if {[llength $blockers] == 0} {
+      set blockers [route_changed_around $work/drc.rpt [concat $names $movable]]
+    }
     if {[llength $blockers] == 0 || [llength $movable] + [llength $blockers] > $movable_limit} {
       error "route_changed_nets: $violations violations remain, against the held nets {$blockers},\
         see $work/drc.rpt"
@@ -172,43 +306,151 @@ proc route_changed_copy {result changed} {
   return $moved
 }
 
+# Widen a span to whole checker squares of 7 gcells along one axis, given
+# the gcells' lower edges and the die's upper edge
+proc route_changed_snap {edges low high top} {
+  set start [lindex $edges 0]
+  set end $top
+  for {set k 0} {$k < [llength $edges]} {incr k 7} {
+    if {[lindex $edges $k] <= $low} {
+      set start [lindex $edges $k]
+    }
+    if {[lindex $edges $k] > $high} {
+      set end [expr {[lindex $edges $k] - 1}]
+      break
+    }
+  }
+  return [list $start $end]
+}
+
 # Check the changed nets' wires with the router's checker in a session of its
-# own, over the box of their guides with 2 um around it; returns the nets named
-# in each marker that names one of the given nets and another net. Markers on
-# one net alone are listed in the log and not returned: the checker reads
-# such markers on the released 1.0 database too (on nets that sign-off's
-# routing and DRC checks pass), and three rounds of routing again in the
-# first attempt of run W left them where they were.
+# own, over their guides and the laid nets' wires with 2 um around them, cut
+# into parts of a grid; returns the nets named in each marker that names one
+# of the given nets and another net. Markers on one net alone are listed in
+# the log and not returned: the checker reads such markers on the released 1.0
+# database too (on nets that sign-off's routing and DRC checks pass), and
+# three rounds of routing again in the first attempt of run W left them where
+# they were.
+#
+# The checker cuts its box into squares of 7 by 7 gcells counted from the
+# die's corner, checks each square with the shapes up to 2 um around it, and
+# keeps the markers that touch the box. It ends the last square of a row or
+# column at the box's edge, though, and a square cut short reads other markers
+# on one net alone than the whole square (on run W's database, five markers on
+# net _03586_ at a square's edge came and went with the box's upper edge). So
+# each part is the box of what falls in one grid square, grown by 2 um so that
+# every checker square whose shapes reach into the square's box is checked,
+# then widened to whole checker squares. The parts then find the markers that
+# a check of the whole die finds there, and a marker where parts overlap is
+# counted once.
 proc route_changed_check {work nets ours round} {
   set block [ord::get_db_block]
-  set box {}
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+  set side [expr {round($::env(ROUTE_CHANGED_CHECK_PART) * $dbu)}]
+
+  # Gather the nets' guides and the laid nets' wires
+  set rects {}
   foreach net $nets {
     foreach guide [$net getGuides] {
       set rect [$guide getBox]
-      if {$box eq ""} {
-        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      } else {
-        lassign $box x1 y1 x2 y2
-        set box [list [expr {min($x1, [$rect xMin])}] [expr {min($y1, [$rect yMin])}] \
-          [expr {max($x2, [$rect xMax])}] [expr {max($y2, [$rect yMax])}]]
+      lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name $ours {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  lassign $box x1 y1 x2 y2
-  set file [open $work/check_box.txt w]
-  puts $file [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+
+  # Cut them by the grid, one box for each square
+  array set parts {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
+    for {set i [expr {$x1 / $side}]} {$i <= $x2 / $side} {incr i} {
+      for {set j [expr {$y1 / $side}]} {$j <= $y2 / $side} {incr j} {
+        set box [list [expr {max($x1, $i * $side)}] [expr {max($y1, $j * $side)}] \
+          [expr {min($x2, ($i + 1) * $side)}] [expr {min($y2, ($j + 1) * $side)}]]
+        if {[info exists parts($i,$j)]} {
+          lassign $parts($i,$j) u1 v1 u2 v2
+          set box [list [expr {min($u1, [lindex $box 0])}] [expr {min($v1, [lindex $box 1])}] \
+            [expr {max($u2, [lindex $box 2])}] [expr {max($v2, [lindex $box 3])}]]
+        }
+        set parts($i,$j) $box
+      }
+    }
+  }
+
+  # Grow each part by 2 um and widen it to whole squares of the checker
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach key [lsort -dictionary [array names parts]] {
+    lassign $parts($key) x1 y1 x2 y2
+    lassign [route_changed_snap [$grid getGridX] [expr {$x1 - $margin}] [expr {$x2 + $margin}] \
+      [$die xMax]] x1 x2
+    lassign [route_changed_snap [$grid getGridY] [expr {$y1 - $margin}] [expr {$y2 + $margin}] \
+      [$die yMax]] y1 y2
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  set file [open $work/check_boxes.txt w]
+  puts $file [join $boxes \n]
   close $file
-  file delete -force $work/check.rpt
+  puts "route_changed_nets: checking [llength $boxes] parts of at most\
+    $::env(ROUTE_CHANGED_CHECK_PART) um and 2 um around"
+
+  # Check the parts in one session
+  file delete -force $work/check.rpt {*}[glob -nocomplain $work/check_part_*.rpt]
   write_db $work/checked.odb
   route_changed_session $work check $work/check_$round.log
   file delete $work/checked.odb
-  if {![file exists $work/check.rpt]} {
-    error "route_changed_nets: the checker wrote no report, see $work/check_$round.log"
+
+  # Gather the markers, each once
+  set seen [dict create]
+  for {set part 1} {$part <= [llength $boxes]} {incr part} {
+    set name $work/check_part_$part.rpt
+    if {![file exists $name]} {
+      error "route_changed_nets: the checker wrote no report for part $part, see $work/check_$round.log"
+    }
+    set file [open $name r]
+    set marker {}
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        if {$marker ne ""} {
+          dict set seen $marker 1
+        }
+        set marker {}
+      }
+      if {[string trim $line] ne ""} {
+        append marker $line \n
+      }
+    }
+    if {$marker ne ""} {
+      dict set seen $marker 1
+    }
+    close $file
   }
-  set file [open $work/check.rpt r]
-  set text [read $file]
+  set text [join [dict keys $seen] ""]
+  set file [open $work/check.rpt w]
+  puts -nonewline $file $text
   close $file
+
+  # Sort the markers by the nets that they name
   set markers {}
   set alone {}
   set count 0
@@ -237,10 +479,121 @@ proc route_changed_check {work nets ours round} {
       }
     }
   }
-  puts "route_changed_nets: the checker found $count markers in the box, [llength $markers] of them between\
-    a changed or laid net and another net, [llength $alone] on one changed or laid net alone\
+  puts "route_changed_nets: the checker found $count markers in the parts, [llength $markers] of them\
+    between a changed or laid net and another net, [llength $alone] on one changed or laid net alone\
     ([lsort -unique $alone])"
   return $markers
+}
+
+# Check that no new wire runs beside a clock wire, on the tracks that the
+# keep-out holds free (one track at least), for more than the set length
+proc route_changed_clock_check {names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {max(1, $::env(ROUTE_CHANGED_CLOCK_GAP))}]
+  set limit [expr {round($::env(ROUTE_CHANGED_CLOCK_RUN) * $dbu)}]
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+
+  # A wire on the next gap tracks of a clock wire lies less than this from
+  # its edge; half a pitch more takes in the wider first and last M2 tracks
+  # of each row
+  set reach [dict create]
+  foreach name $::env(ROUTE_CHANGED_CLOCK_LAYERS) {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "route_changed_nets: no layer $name for the clock keep-out"
+    }
+    lassign [route_changed_layer $layer] across pitch width
+    dict set reach $name [list $across $pitch [expr {round(($gap + 0.5) * $pitch) - $width}]]
+  }
+
+  # Index the clock wires by layer and track
+  array set index {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || ![dict exists $reach [set layer [[$shape getTechLayer] getName]]]} {
+          continue
+        }
+        lassign [dict get $reach $layer] across pitch
+        if {$across eq "y"} {
+          set rect [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]]
+        } else {
+          set rect [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+        }
+        for {set k [expr {[lindex $rect 0] / $pitch}]} {$k <= [lindex $rect 1] / $pitch} {incr k} {
+          lappend index($layer,$k) [list [$net getName] {*}$rect]
+        }
+      }
+    }
+  }
+
+  # Add up each new wire's run beside each clock net
+  set runs [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK" || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || ![dict exists $reach [set layer [[$shape getTechLayer] getName]]]} {
+          continue
+        }
+        lassign [dict get $reach $layer] across pitch distance
+        if {$across eq "y"} {
+          lassign [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]] a1 a2 b1 b2
+        } else {
+          lassign [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]] a1 a2 b1 b2
+        }
+        set found {}
+        for {set k [expr {($a1 - $distance) / $pitch}]} {$k <= ($a2 + $distance) / $pitch} {incr k} {
+          if {![info exists index($layer,$k)]} {
+            continue
+          }
+          foreach clock $index($layer,$k) {
+            lassign $clock clock_name c1 c2 d1 d2
+            set run [expr {min($b2, $d2) - max($b1, $d1)}]
+            if {$run > 0 && max($c1 - $a2, $a1 - $c2) < $distance && $clock ni $found} {
+              lappend found $clock
+              dict incr runs [list $name $clock_name $layer] $run
+            }
+          }
+        }
+      }
+    }
+  }
+
+  # Sum the runs by pair of nets
+  set pairs [dict create]
+  foreach {key run} $runs {
+    lassign $key name clock_name layer
+    dict incr pairs [list $name $clock_name] $run
+  }
+  set longest 0
+  set over {}
+  foreach {pair run} $pairs {
+    set longest [expr {max($longest, $run)}]
+    if {$run > $limit} {
+      lappend over [format "%s beside %s for %.3f um" {*}$pair [expr {double($run) / $dbu}]]
+    }
+  }
+  if {[llength $over] > 0} {
+    error "route_changed_nets: [llength $over] new wires run beside clock wires for more than\
+      $::env(ROUTE_CHANGED_CLOCK_RUN) um: [join $over {, }]"
+  }
+  puts [format "route_changed_nets: %d new wires beside clock wires, for %.3f um at most" \
+    [dict size $pairs] [expr {double($longest) / $dbu}]]
 }
 
 proc route_changed_nets {nets {movable_limit 0}} {
@@ -298,7 +651,7 @@ proc route_changed_nets {nets {movable_limit 0}} {
             lappend route $name
           }
         } elseif {$net ne "NULL" && $name ni $movable && $name ni $blockers
-                  && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+                  && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
           lappend blockers $name
         }
       }
@@ -319,6 +672,9 @@ proc route_changed_nets {nets {movable_limit 0}} {
       }
     }
   }
+
+  # Check the new wires' distance to the clock wires
+  route_changed_clock_check [concat $names $moved]
 
   # Check that a wire reaches every pin of the changed nets
   set path_iterator [odb::dbWirePathItr]
@@ -365,16 +721,22 @@ proc route_changed_nets {nets {movable_limit 0}} {
     again ($moved), [expr {[clock seconds] - $start}] s"
 }
 
-# Third session: the router's checker over the changed nets' box, on the
-# whole database as it stands
+# Third session: the router's checker over each part, on the whole database
+# as it stands
 if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "check"} {
   set work $::env(ROUTE_CHANGED_WORK)
   read_db $work/checked.odb
-  set file [open $work/check_box.txt r]
-  set box [string trim [read $file]]
+  set file [open $work/check_boxes.txt r]
+  set boxes [split [string trim [read $file]] \n]
   close $file
-  drt::check_drc -box $box -output_file $work/check.rpt
-  puts "route_changed: checked the box $box"
+  set part 0
+  foreach box $boxes {
+    incr part
+    set start [clock seconds]
+    drt::check_drc -box $box -output_file $work/check_part_$part.rpt
+    puts "route_changed: checked part $part of [llength $boxes], the box $box,\
+      [expr {[clock seconds] - $start}] s, [route_changed_peak] GB peak"
+  }
 }
 
 # Second session: route the changed nets with every other wire held
@@ -459,10 +821,12 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ro
   set path_shape [odb::dbWirePathShape]
   set held 0
   set shapes 0
+  set clock_shapes {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $free [$net getName]] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     $net clearGuides
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -497,6 +861,9 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ro
         # Give each box the direction across an even side, so that the router
         # reads it back as exactly this box
         set layer [$shape getTechLayer]
+        if {$clock && [$layer getName] in $::env(ROUTE_CHANGED_CLOCK_LAYERS)} {
+          lappend clock_shapes [list [$layer getName] $x1 $y1 $x2 $y2]
+        }
         set dx [expr {$x2 - $x1}]
         set dy [expr {$y2 - $y1}]
         if {$dy % 2 == 0 && ($dx % 2 == 1 || $dy <= $dx)} {
@@ -507,6 +874,125 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ro
           odb::dbSBox_create $swire $layer $x1 $y1 $x2 [expr {$y2 - 1}] COREWIRE 1
           odb::dbSBox_create $swire $layer $x1 [expr {$y1 + 1}] $x2 $y2 COREWIRE 1
         }
+      }
+    }
+  }
+
+  # Keep the new wires off the tracks beside the held clock wires. Each clock
+  # wire gets an obstruction grown across its layer by the tracks to keep
+  # free, of the layer's least effective width so that the router keeps the
+  # least spacing to it and not the wide-wire spacing of M4 and up. The
+  # obstructions open over the pins of the nets to route, on the pin's layer
+  # and the two above, since they would cover the pins' access points.
+  set tech [ord::get_db_tech]
+  set gap $::env(ROUTE_CHANGED_CLOCK_GAP)
+  set obstructions 0
+  set openings 0
+  array set windows {}
+  proc route_changed_window {layer_name top x1 y1 x2 y2} {
+    global windows dbu tech
+    set layer [$tech findLayer $layer_name]
+    if {[$layer getRoutingLevel] > $top + 2} {
+      return
+    }
+    set grow [expr {2 * [lindex [route_changed_layer $layer] 1]}]
+    set window [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    for {set i [expr {[lindex $window 0] / $dbu}]} {$i <= [lindex $window 2] / $dbu} {incr i} {
+      for {set j [expr {[lindex $window 1] / $dbu}]} {$j <= [lindex $window 3] / $dbu} {incr j} {
+        lappend windows($layer_name,$i,$j) $window
+      }
+    }
+  }
+  if {$gap > 0} {
+
+    # Find the windows over the pins
+    foreach name [dict keys $free] {
+      set net [$block findNet $name]
+      foreach iterm [$net getITerms] {
+        set top 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+              set top [expr {max($top, [$layer getRoutingLevel])}]
+            }
+          }
+        }
+        set box [$iterm getBBox]
+        foreach layer_name $::env(ROUTE_CHANGED_CLOCK_LAYERS) {
+          route_changed_window $layer_name $top [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            foreach layer_name $::env(ROUTE_CHANGED_CLOCK_LAYERS) {
+              route_changed_window $layer_name [[$box getTechLayer] getRoutingLevel] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+          }
+        }
+      }
+    }
+
+    # Cut each grown clock wire along its layer around the windows
+    foreach shape $clock_shapes {
+      lassign $shape layer_name x1 y1 x2 y2
+      set layer [$tech findLayer $layer_name]
+      lassign [route_changed_layer $layer] across pitch
+      set grow [expr {$gap * $pitch}]
+      if {$across eq "y"} {
+        set y1 [expr {$y1 - $grow}]
+        set y2 [expr {$y2 + $grow}]
+      } else {
+        set x1 [expr {$x1 - $grow}]
+        set x2 [expr {$x2 + $grow}]
+      }
+      set pieces [list [list $x1 $y1 $x2 $y2]]
+      set passed {}
+      for {set i [expr {$x1 / $dbu}]} {$i <= $x2 / $dbu} {incr i} {
+        for {set j [expr {$y1 / $dbu}]} {$j <= $y2 / $dbu} {incr j} {
+          if {![info exists windows($layer_name,$i,$j)]} {
+            continue
+          }
+          foreach window $windows($layer_name,$i,$j) {
+            lassign $window w1 v1 w2 v2
+            if {$window in $passed || $w1 >= $x2 || $w2 <= $x1 || $v1 >= $y2 || $v2 <= $y1} {
+              continue
+            }
+            lappend passed $window
+            if {$across eq "x"} {
+              lassign [list $v1 $w1 $v2 $w2] w1 v1 w2 v2
+            }
+            set cut {}
+            foreach piece $pieces {
+              lassign $piece p1 q1 p2 q2
+              if {$across eq "x"} {
+                lassign [list $q1 $p1 $q2 $p2] p1 q1 p2 q2
+              }
+              if {$w2 <= $p1 || $w1 >= $p2} {
+                lappend cut $piece
+                continue
+              }
+              incr openings
+              foreach {a b} [list $p1 [expr {min($w1, $p2)}] [expr {max($w2, $p1)}] $p2] {
+                if {$b > $a} {
+                  if {$across eq "y"} {
+                    lappend cut [list $a $q1 $b $q2]
+                  } else {
+                    lappend cut [list $q1 $a $q2 $b]
+                  }
+                }
+              }
+            }
+            set pieces $cut
+          }
+        }
+      }
+      foreach piece $pieces {
+        set obstruction [odb::dbObstruction_create $block $layer {*}$piece]
+        $obstruction setEffectiveWidth [$layer getWidth]
+        incr obstructions
       }
     }
   }
@@ -529,11 +1015,16 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ro
   puts "route_changed: [llength $changed] nets to route, [expr {[dict size $free] - [llength $changed]}]\
     movable, $held held with $shapes wire shapes near them, $removed far cells removed,\
     [array size near] um2 kept"
+  puts "route_changed: [llength $clock_shapes] clock wire shapes near them kept $gap tracks free with\
+    $obstructions obstructions on $::env(ROUTE_CHANGED_CLOCK_LAYERS), opened $openings times over pins"
 
   # Route: one pass over the die for the new nets, then passes that repair
   # only around violations. The stock sequence would pass over the whole die
   # again in its rip-up-all steps (1, 2, 17, 25 and so on). Stop when the
   # violation count has not fallen in six passes, since a held wire may block.
+  if {[info exists ::env(MIN_ROUTING_LAYER)] && [info exists ::env(MAX_ROUTING_LAYER)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   detailed_route -single_step_dr -output_drc $work/drc.rpt -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 1
   set violations [drt::detailed_route_num_drvs]
@@ -642,5 +1133,6 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ro
   set file [open $work/wires.txt w]
   puts $file [list violations $violations vias $vias wires $wires]
   close $file
-  puts "route_changed: [expr {[llength $wires] / 2}] wires written, $violations violations"
+  puts "route_changed: [expr {[llength $wires] / 2}] wires written, $violations violations,\
+    [route_changed_peak] GB peak"
 }

@@ -58,3 +58,49 @@ early: place
 
 clean:
 	rm -rf $(TILE_WORK)
+
+# Release 1.2: smaller drive where the slack allows, on a copy of the 1.0
+# tile's filled database in a folder of its own, then fill, report and stream
+POWER_WORK = $(PROJECT_ROOT)/build/eco_power_tile
+POWER_RESULTS = $(POWER_WORK)/results/asap7/eq_tile/base
+POWER_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/eq_tile/config.mk \
+  WORK_HOME=$(POWER_WORK) NUM_CORES=$(NUM_CORES)
+POWER_FILES = 1_2_yosys.v 6_1_fill.odb 6_1_fill.sdc 6_final.sdc
+
+# Setup slack kept on the extracted layout of the start database, where the
+# selection read the same 40.6 ps as sign-off: 10 ps of closing margin and
+# 5 ps for the stubs to the resized cells' pins, which are routed again
+ECO_POWER_SETUP ?= 15
+ECO_POWER_SLEW ?= 100
+ECO_ROUTE_MOVABLE ?= 400
+
+.PHONY: eco-power views-power
+
+eco-power: $(POWER_RESULTS)/6_eco_power.done
+
+$(POWER_RESULTS)/6_eco_power.done: $(TILE_RESULTS)/6_final.odb
+	rm -rf $(POWER_WORK)
+	mkdir -p $(POWER_RESULTS)
+	cd $(TILE_RESULTS) && cp -p $(POWER_FILES) $(POWER_RESULTS)/
+	$(POWER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/power_tile.tcl RUN_LOG_NAME_STEM=6_0_eco_power \
+	  ECO_POWER_SETUP=$(ECO_POWER_SETUP) ECO_POWER_SLEW=$(ECO_POWER_SLEW) \
+	  ECO_ROUTE_MOVABLE=$(ECO_ROUTE_MOVABLE)
+	$(POWER_ORFS) do-6_report do-gds
+	touch $@
+
+# Views of the 1.2 tile, one session a corner, for the 1.2 top
+POWER_VIEW_DIR = $(PROJECT_ROOT)/build/views_power
+
+views-power: $(POWER_VIEW_DIR)/source
+
+$(POWER_VIEW_DIR)/source: $(POWER_RESULTS)/6_eco_power.done
+	mkdir -p $(POWER_VIEW_DIR)
+	for view in $(view_names); do \
+	  corner=$${view%%:*}; \
+	  $(POWER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/tile_views.tcl \
+	    RUN_LOG_NAME_STEM=views_6_final_$$corner CORNERS=$$corner \
+	    TILE_VIEW_SOURCE=6_final TILE_VIEW_DIR=$(POWER_VIEW_DIR) \
+	    TILE_VIEW_NAME=$${view#*:} || exit 1; \
+	done
+	echo 6_final > $@

@@ -147,3 +147,42 @@ $(ECO_RESULTS)/6_eco_drive.done: $(TOP_RESULTS)/6_eco.done
 	  ECO_ROUTE_MOVABLE=$(ECO_ROUTE_MOVABLE)
 	$(ECO_MAKE) do-6_report do-gds
 	touch $@
+
+# Release 1.2: the 1.2 tile's views and GDS, and smaller drive where the slack
+# allows, on a copy of the 1.1 database in a folder of its own
+POWER_WORK = $(TOP_ROOT)/build/eco_power_top
+POWER_RESULTS = $(POWER_WORK)/results/asap7/mothwort_eq/base
+POWER_TILE_VIEWS = $(TOP_ROOT)/build/views_power
+POWER_TILE_GDS = $(TOP_ROOT)/build/eco_power_tile/results/asap7/eq_tile/base/6_final.gds
+POWER_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_ROOT)/flow/mothwort_eq/config.mk \
+	WORK_HOME=$(POWER_WORK) NUM_CORES=$(NUM_CORES) \
+	TILE_VIEW_DIR=$(POWER_TILE_VIEWS) TILE_GDS=$(POWER_TILE_GDS)
+ECO_POWER_SETUP ?= 20
+ECO_POWER_SLEW ?= 100
+ECO_POWER_MOVABLE ?= 60
+# Cell families that the top's ECO resizes, none by default, since the top's
+# power is not in its cells' drive (eco/power_top.tcl)
+ECO_POWER_TOP_FAMILIES ?=
+
+.PHONY: eco-power
+
+eco-power: $(POWER_RESULTS)/6_eco_power.done
+
+# The 1.2 tile must keep the 1.0 tile's abstract, since the top's database
+# holds that one, and the timing of its ports within 1 ps, since the top's
+# budgets rest on it
+$(POWER_RESULTS)/6_eco_power.done: $(ECO_RESULTS)/6_eco_drive.done $(POWER_TILE_VIEWS)/source
+	cmp $(TOP_ROOT)/build/views/eq_tile.lef $(POWER_TILE_VIEWS)/eq_tile.lef
+	for view in slow typical fast; do \
+	  python3 $(TOP_ROOT)/scripts/compare_views.py --tolerance 1.0 $(TOP_ROOT)/build/views/eq_tile_$$view.lib \
+	    $(POWER_TILE_VIEWS)/eq_tile_$$view.lib | tee $(POWER_TILE_VIEWS)/compare_$$view.txt || exit 1; \
+	done
+	rm -rf $(POWER_WORK)
+	mkdir -p $(POWER_RESULTS)
+	cd $(ECO_RESULTS) && cp -p $(ECO_FILES) $(POWER_RESULTS)/
+	$(POWER_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/eco/power_top.tcl RUN_LOG_NAME_STEM=6_0_eco_power \
+	  ECO_POWER_SETUP=$(ECO_POWER_SETUP) ECO_POWER_SLEW=$(ECO_POWER_SLEW) \
+	  ECO_ROUTE_MOVABLE=$(ECO_POWER_MOVABLE) ECO_POWER_TOP_FAMILIES="$(ECO_POWER_TOP_FAMILIES)"
+	$(POWER_MAKE) do-6_report do-gds
+	touch $@

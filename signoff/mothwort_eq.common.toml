@@ -1,15 +1,8 @@
-# Mothwort-EQ top sign-off settings of both releases
+# Mothwort-EQ top sign-off settings of every release
 design = "design.json"
 
 # Give every tool four times its time-out at this size
 patience = 4
-
-# Hardened tile
-[[macro]]
-name = "eq_tile"
-lef = "build/views/eq_tile.lef"
-gds = "build/orfs/eq_tile/results/asap7/eq_tile/base/6_final.gds"
-lib = { slow = "build/views/eq_tile_slow.lib", typical = "build/views/eq_tile_typical.lib", fast = "build/views/eq_tile_fast.lib" }
 
 # Functional mode
 [[mode]]

@@ -30,3 +30,10 @@ max = 1800
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Hardened tile of release 1.0
+[[macro]]
+name = "eq_tile"
+lef = "build/views/eq_tile.lef"
+gds = "build/orfs/eq_tile/results/asap7/eq_tile/base/6_final.gds"
+lib = { slow = "build/views/eq_tile_slow.lib", typical = "build/views/eq_tile_typical.lib", fast = "build/views/eq_tile_fast.lib" }

@@ -20,7 +20,8 @@ export TILE_LIB_SS ?= $(TILE_VIEW_DIR)/eq_tile_slow.lib
 export TILE_LIB_TT ?= $(TILE_VIEW_DIR)/eq_tile_typical.lib
 export TILE_LIB_FF ?= $(TILE_VIEW_DIR)/eq_tile_fast.lib
 export ADDITIONAL_LEFS = $(TILE_LEF)
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/orfs/eq_tile/results/asap7/eq_tile/base/6_final.gds
+TILE_GDS ?= $(PROJECT_ROOT)/build/orfs/eq_tile/results/asap7/eq_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(TILE_LIB_SS)
 
 # Leave scan_en switching in the flow's timing, so that hold repair covers shift

@@ -21,6 +21,14 @@ of versions 1.0 and 1.1 in [doc/release-1.0.rst](doc/release-1.0.rst) and
 
 ## Status
 
+Release 1.2 (power recovery, the specification, Power recovery) is in
+progress: the power breakdown of release 1.1 is recorded
+(runs/power_breakdown_W.rst), and the tile's ECO (`eco/power_tile.tcl`,
+`make eco-power-tile`) resizes 8,686 of the tile's 24,236 cells in place,
+which on release 1.1's activity and wires estimates the full load at
+192.6 mW against 212.7 mW. Its routing with the clock keep-out has not yet
+finished on the committed scripts, so nothing of release 1.2 is signed off.
+
 Release 1.1 is signed off: the 1.0 database through the output drive ECO
 (run W, runs/mothwort_eq_drive_W.rst). Release 1.0 stays signed off at both
 levels; its top is run T (run Q's database through the output slew ECO),
