@@ -59,6 +59,7 @@ set route_changed_script [file normalize [info script]]
 # leaves room for the openings over the changed nets' pins.
 foreach {name value} {
   ROUTE_CHANGED_CHECK_PART 20
+  ROUTE_CHANGED_CHECK_SQUARES {17 21.3 13.1}
   ROUTE_CHANGED_CLOCK_GAP 1
   ROUTE_CHANGED_CLOCK_LAYERS {M2 M3 M4 M5 M6 M7}
   ROUTE_CHANGED_CLOCK_RUN 0.5
@@ -729,13 +730,67 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ch
   set file [open $work/check_boxes.txt r]
   set boxes [split [string trim [read $file]] \n]
   close $file
+
+  # Check each part with squares of each size in ROUTE_CHANGED_CHECK_SQUARES
+  # and keep the markers found with every size, as sign-off's routing check
+  # does. The checker cuts wires at its squares' edges, and at the flow's
+  # 3.99 um squares it reads markers by those edges that larger squares do
+  # not (run W's 30 markers on single new nets, and pairs of nets too).
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
   set part 0
   foreach box $boxes {
     incr part
     set start [clock seconds]
-    drt::check_drc -box $box -output_file $work/check_part_$part.rpt
-    puts "route_changed: checked part $part of [llength $boxes], the box $box,\
-      [expr {[clock seconds] - $start}] s, [route_changed_peak] GB peak"
+    set kept ""
+    set first 1
+    foreach size $::env(ROUTE_CHANGED_CHECK_SQUARES) {
+      set step [expr {int($size * $dbu / 7)}]
+      $grid resetGrid
+      $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step + 1}] $step
+      $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step + 1}] $step
+      set report $work/check_part_${part}_$size.rpt
+      file delete -force $report
+      drt::check_drc -box $box -output_file $report
+      set found {}
+      if {[file exists $report]} {
+        set file [open $report r]
+        set marker ""
+        foreach line [split [read $file] \n] {
+          if {[string match "violation type:*" [string trim $line]] && $marker ne ""} {
+            lappend found $marker
+            set marker ""
+          }
+          if {[string trim $line] ne ""} {
+            append marker $line \n
+          }
+        }
+        if {$marker ne ""} {
+          lappend found $marker
+        }
+        close $file
+      }
+      if {$first} {
+        set kept $found
+        set first 0
+      } else {
+        set both {}
+        foreach marker $kept {
+          if {$marker in $found} {
+            lappend both $marker
+          }
+        }
+        set kept $both
+      }
+    }
+    set file [open $work/check_part_$part.rpt w]
+    puts -nonewline $file [join $kept ""]
+    close $file
+    puts "route_changed: checked part $part of [llength $boxes], the box $box, [llength $kept] markers\
+      with squares of $::env(ROUTE_CHANGED_CHECK_SQUARES) um, [expr {[clock seconds] - $start}] s,\
+      [route_changed_peak] GB peak"
   }
 }
 
@@ -760,12 +815,13 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ro
     close $file
   }
 
-  # Mark the micron tiles within 4 um of the changed nets' guides, and the
-  # inner ones within 3 um, where the new wires must stay
+  # Mark the micron tiles within 4 um of the changed and movable nets' guides,
+  # and the inner ones within 3 um, where the new wires must stay. A movable
+  # net may reach far from the changed nets beside it.
   set dbu [$block getDbUnitsPerMicron]
   array set near {}
   array set inner {}
-  foreach name $changed {
+  foreach name [dict keys $free] {
     foreach guide [[$block findNet $name] getGuides] {
       set box [$guide getBox]
       set x1 [expr {[$box xMin] / $dbu}]

@@ -320,7 +320,9 @@ mothwort_eq_signoff_T.txt, and the read-back of the hand-off views in
 handoff_check.txt (run L) and handoff_T.rst (runs Q and T); release 1.1's
 output drive ECO in mothwort_eq_drive_trial_U.rst (trials),
 mothwort_eq_drive_V.rst (run V) and mothwort_eq_drive_W.rst (run W), its
-sign-off in mothwort_eq_signoff_W.txt and its views in handoff_W.rst.
+sign-off in mothwort_eq_signoff_W.txt and its views in handoff_W.rst;
+release 1.2's power breakdown of run W in power_breakdown_W.rst and the
+tile's power ECO in eq_tile_power_X.rst.
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement

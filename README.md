@@ -21,13 +21,30 @@ of versions 1.0 and 1.1 in [doc/release-1.0.rst](doc/release-1.0.rst) and
 
 ## Status
 
-Release 1.2 (power recovery, the specification, Power recovery) is in
-progress: the power breakdown of release 1.1 is recorded
-(runs/power_breakdown_W.rst), and the tile's ECO (`eco/power_tile.tcl`,
-`make eco-power-tile`) resizes 8,686 of the tile's 24,236 cells in place,
-which on release 1.1's activity and wires estimates the full load at
-192.6 mW against 212.7 mW. Its routing with the clock keep-out has not yet
-finished on the committed scripts, so nothing of release 1.2 is signed off.
+Release 1.2 (power recovery; the specification, Power recovery) is in
+progress and nothing of it is signed off. Done so far:
+
+- The power breakdown of release 1.1 at full load, by level, unit, class
+  and master (runs/power_breakdown_W.rst, `scripts/power_breakdown.sh`):
+  the tiles draw 181.0 of 212.7 mW, their XNOR2x2 cells 34.1 mW; the top's
+  31.7 mW lie mostly in the sample bus wires and the clock.
+- The tile's ECO (`eco/power_tile.tcl`, `make eco-power-tile`) chooses
+  8,686 of the tile's 24,236 cells for a smaller drive in place. On release
+  1.1's activity and wires this estimates the full load at 192.6 mW, under
+  the 202.0 mW target; shrinking the top's buffers and inverters as well
+  would save 0.23 mW more, so the top keeps its cells.
+- The ECO's routing keeps one free track beside clock wires, its checker
+  runs in 20 um parts (2.5 GB on run W's database, where the whole box took
+  31 GB) and keeps only markers that it finds with sign-off's three square
+  sizes.
+- Release 1.1's clock shift is traced (the ECO's routing read the trunk
+  without its nondefault rule), and its 30 checker markers are explained
+  (runs/mothwort_eq_drive_W.rst).
+
+Open: the tile's ECO has not yet routed to the end (run X,
+runs/eq_tile_power_X.rst, five attempts so far), so the 1.2 tile and top,
+their sign-offs, power and own checks, the hand-off of 1.2 and the clean
+`make signoff` of the release commit are still to come.
 
 Release 1.1 is signed off: the 1.0 database through the output drive ECO
 (run W, runs/mothwort_eq_drive_W.rst). Release 1.0 stays signed off at both
