@@ -438,11 +438,10 @@ should still know (the integration notes, Open items):
   repeaters and a routing check (run W)" traces each stage and lists the
   wires concerned.
 - The ECO's routing check, the router's checker in a session of its own
-  over the box of the changed nets (nearly the whole die in run W), needs
-  about 31 GB: run W peaked at 31.1 GB, and a repeat of the check on run W's
-  database was stopped by the kernel at 31.3 GB beside two sign-off runs.
-  The ECO must not run beside the top's detailed routing; checking the box
-  in parts would bound it, and has not been tried.
+  over the box of the changed nets (nearly the whole die in run W), needed
+  about 31 GB: run W peaked at 31.1 GB. The procedure now checks in parts
+  of 20 um, which on run W's database peaks at 2.5 GB and finds the same
+  markers (the run record "Routing check in parts and clock keep-out").
 - From release 1.0, unchanged: the early twins of the models, to be read as
   minimum libraries; the sign-off's DRC on 379 of the die's 1,891 windows,
   as its deck samples them; one RC corner for all three process corners;

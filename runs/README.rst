@@ -322,7 +322,8 @@ output drive ECO in mothwort_eq_drive_trial_U.rst (trials),
 mothwort_eq_drive_V.rst (run V) and mothwort_eq_drive_W.rst (run W), its
 sign-off in mothwort_eq_signoff_W.txt and its views in handoff_W.rst;
 release 1.2's power breakdown of run W in power_breakdown_W.rst and the
-tile's power ECO in eq_tile_power_X.rst.
+tile's power ECO in eq_tile_power_X.rst, and the routing procedure's check
+in parts and clock keep-out in route_check_parts.rst.
 
 Records: trial synthesis and the choice of ``TAPS``
 (synthesis_taps.rst), the tile's synthesis, floorplan and placement
