@@ -740,8 +740,10 @@ What you should still know:
        setup: +104.2 ps at SS (run W) against +124.9 ps in 1.0
      - time the ``soft_data`` paths from the 1.1 models
    * - Clock arrival at the tiles
-     - release 1.1 changed no clock cell or wire, but its new wires couple
-       into some trunk nets: in flat timing at SS the port registers of
+     - release 1.1 changed no clock cell or wire, but its new wires run on
+       the track next to nine trunk nets, which the trunk's nondefault rule
+       keeps free elsewhere, and couple into them: in flat timing at SS the
+       port registers of
        ``u_tile_12``, ``u_tile_13`` and ``u_tile_15`` see the clock 11.9,
        11.8 and 10.3 ps later than in 1.0, the tiles' registers 3.4 ps later
        on average (run W against run U); every sign-off and flat timing
