@@ -17,9 +17,10 @@ set route_changed_script [file normalize [info script]]
 # back, the router's checker runs in a third session on the whole database,
 # over the changed nets' guides and the new wires with 2 um around them; the
 # held nets that it names beside a changed net become movable, and the
-# changed nets that it names are routed again, up to three rounds. Markers
-# between held nets alone stand in the database as it came and are not
-# counted, nor are markers on one net alone (see route_changed_check).
+# changed nets that it names are routed again, up to ROUTE_CHANGED_ROUNDS
+# rounds (three unless set). Markers between held nets alone stand in the
+# database as it came and are not counted, nor are markers on one net alone
+# (see route_changed_check).
 #
 # New wires keep off the tracks beside clock wires. In release 1.1 new wires
 # ran beside the last trunk nets to two tiles and moved the clock at the
@@ -60,6 +61,7 @@ set route_changed_script [file normalize [info script]]
 foreach {name value} {
   ROUTE_CHANGED_CHECK_PART 20
   ROUTE_CHANGED_CHECK_SQUARES {17 21.3 13.1}
+  ROUTE_CHANGED_ROUNDS 3
   ROUTE_CHANGED_CLOCK_GAP 1
   ROUTE_CHANGED_CLOCK_LAYERS {M2 M3 M4 M5 M6 M7}
   ROUTE_CHANGED_CLOCK_RUN 0.5
@@ -659,8 +661,8 @@ proc route_changed_nets {nets {movable_limit 0}} {
     }
     puts "route_changed_nets: round $round leaves [llength $markers] markers on the nets {$route},\
       beside the held nets {$blockers}"
-    if {$round == 3} {
-      error "route_changed_nets: [llength $markers] markers remain after three rounds, see $work/check.rpt"
+    if {$round == $::env(ROUTE_CHANGED_ROUNDS)} {
+      error "route_changed_nets: [llength $markers] markers remain after $round rounds, see $work/check.rpt"
     }
     if {[llength $movable] + [llength $blockers] > $movable_limit} {
       error "route_changed_nets: more than $movable_limit held nets would have to move, see $work/check.rpt"

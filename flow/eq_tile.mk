@@ -75,6 +75,13 @@ ECO_POWER_SETUP ?= 15
 ECO_POWER_SLEW ?= 100
 ECO_ROUTE_MOVABLE ?= 400
 
+# Rounds of the routing check. The routing session does not hold new wires
+# to corner spacing against the held ones, which it reads as special wires,
+# so the checker finds such markers on M2 after each round: run X's sixth
+# attempt went from 136 to 42 to 5 markers in the three rounds of the
+# default.
+ECO_ROUTE_ROUNDS ?= 6
+
 .PHONY: eco-power views-power
 
 eco-power: $(POWER_RESULTS)/6_eco_power.done
@@ -85,7 +92,7 @@ $(POWER_RESULTS)/6_eco_power.done: $(TILE_RESULTS)/6_final.odb
 	cd $(TILE_RESULTS) && cp -p $(POWER_FILES) $(POWER_RESULTS)/
 	$(POWER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/power_tile.tcl RUN_LOG_NAME_STEM=6_0_eco_power \
 	  ECO_POWER_SETUP=$(ECO_POWER_SETUP) ECO_POWER_SLEW=$(ECO_POWER_SLEW) \
-	  ECO_ROUTE_MOVABLE=$(ECO_ROUTE_MOVABLE)
+	  ECO_ROUTE_MOVABLE=$(ECO_ROUTE_MOVABLE) ROUTE_CHANGED_ROUNDS=$(ECO_ROUTE_ROUNDS)
 	$(POWER_ORFS) do-6_report do-gds
 	touch $@
 

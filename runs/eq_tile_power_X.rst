@@ -5,7 +5,7 @@ Run X is release 1.2's ECO on a copy of the released tile
 (``make -f flow/eq_tile.mk eco-power``, ``eco/power_tile.tcl``). Its
 attempts 1 to 5 used the files of commit b30e88b with the routing procedure
 (``eco/route_changed.tcl``) of each attempt as the table below gives it, and
-attempt 6 the files of the commit that adds this record. The power breakdown of release 1.1 (the run record
+attempt 6 the files of commit ccd14d1. The power breakdown of release 1.1 (the run record
 "Power breakdown of the full-load workload (run W)") puts 181.0 mW of the
 212.7 mW full load in the tiles, 34.1 mW of it in the multipliers' XNOR2x2
 cells, while the tile's logic keeps up to 40.6 ps of setup slack at SS.
@@ -102,8 +102,14 @@ other wire held.
        routed outside the area that the routing session keeps, at (70, 1)
        um, so that session stopped (1 h 0 min)
    * - 6
-     - as 5, the kept area grown over the freed nets' guides too
-     - running when this record was written
+     - as 5, the kept area grown over the freed nets' guides too, and every
+       round's checker with sign-off's three square sizes
+     - the first round passed after two routings (5 violations, then one
+       against obstructions alone); the checker found 136 markers, all
+       between new and held wires and most of them corner spacing on M2
+       (46 of the first nine parts' 56), the second round left 42 and the
+       third 5, and the procedure stopped after its three rounds
+       (1 h 23 min on 12 threads)
 
 The routing session of attempt 3 peaked at 21.2 GB and, in its second
 round, 26.1 GB, against 7.4 GB without the keep-out in attempt 1. Each
@@ -117,6 +123,15 @@ four and squares of 21.3 um none, and none of them is found with all three.
 The run record of release 1.1's ECO (run W) traces the same effect on its 30
 markers on single nets. In attempts 1 to 5 the second and third rounds
 routed again the nets that such markers named at the flow's squares.
+
+In attempt 6 the checker in parts peaked at 4.8 GB and took 7 to 11
+minutes a round with three square sizes, and no marker on a single net was
+left by the three sizes. The markers that remain lie between new and held
+wires, mostly corner spacing on M2: the routing session reads the held
+wires as special wires and does not hold new wires to that rule against
+them, so each round's routing leaves a few new ones while it clears the
+named ones (136, 42, 5). The tile's ECO now allows six rounds
+(``ECO_ROUTE_ROUNDS`` in ``flow/eq_tile.mk``).
 
 Open
 ----

@@ -42,7 +42,9 @@ progress and nothing of it is signed off. Done so far:
   (runs/mothwort_eq_drive_W.rst).
 
 Open: the tile's ECO has not yet routed to the end (run X,
-runs/eq_tile_power_X.rst, five attempts so far), so the 1.2 tile and top,
+runs/eq_tile_power_X.rst). Its sixth attempt routed the 16,797 nets and
+cleared the checker's markers from 136 to 42 to 5 in its three rounds, then
+stopped; the tile's ECO now allows six rounds. So the 1.2 tile and top,
 their sign-offs, power and own checks, the hand-off of 1.2 and the clean
 `make signoff` of the release commit are still to come.
 
