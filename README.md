@@ -179,13 +179,13 @@ proof that the inverter's surviving mutant is equivalent (`make proofs`,
 record in runs/inverter_shift.rst).
 
 `make -k -j 4 signoff JOBS=4` rebuilds both levels from a clean checkout to
-GDS, applies the 1.1 ECO to a copy of the 1.0 database, runs `signoff` on the
-tile, the 1.0 top and the ECO, and then the design's own checks on the 1.1
-database. Steps that do not read each other's results run side by side: the
-tile's sign-off, scan shift and the four-state run of the RTL beside the
-top's flow, and the 1.0 top's sign-off and the own checks beside the ECO's
-sign-off. The 1.0 top's sign-off waits for the ECO, whose routing check
-needs about 31 GB. Started again on the same build folder after a cut, it
+GDS, applies the 1.1 ECO to a copy of the 1.0 top, the 1.2 power ECO to a
+copy of the tile and then to a copy of the 1.1 top with the 1.2 tile, runs
+`signoff` on the 1.2 tile and top, and then the design's own checks on the
+1.2 databases. The sign-offs of releases 1.0 and 1.1 stay targets of their
+own (`make signoff-tile signoff-top signoff-drive`). Until the 1.2 tile's
+ECO has routed to the end (above), `make signoff` stops there. Started
+again on the same build folder after a cut, it
 continues from the last saved stage: the tile's views are written again only
 for a newer routed tile, each closing stage starts again from its saved
 inputs, and a check that passed on a database is not run again on it. It
@@ -197,15 +197,16 @@ closing stages about 1 h 30 min). On top of the 1.0 build, the ECO took
 37 min 35 s (run W), the 1.1 sign-off 36 min 28 s, and the tile's sign-off
 5 min 12 s, each beside other work. The whole run at this commit has not
 been timed, so its length and spread are not known. Detailed routing of the
-top needs about 28 GB, and the ECO's routing check (the router's checker
-over the whole region of the change) about 31 GB, so run nothing of that
-size beside either. Thread counts are pinned in the Makefile (tile 6,
+top needs about 28 GB, and the routing session of the tile's power ECO up
+to 26 GB (run X), so run nothing of that size beside either; the ECOs'
+routing check now runs in parts and stays under 5 GB. Thread counts are pinned in the Makefile (tile 6,
 top 8 to global routing and 12 from detailed routing, the ECO 8), so that a
 rebuild repeats its result.
 
 `make handoff` builds the views that chip integration receives into
-`build/handoff` from the routed databases (the top's of 1.1 unless
-`HANDOFF_TOP_RESULTS` names another), and reads them back (about 40
+`build/handoff` from the routed databases (those of 1.2 unless
+`HANDOFF_TOP_RESULTS`, `HANDOFF_TILE_RESULTS` and `HANDOFF_TILE_VIEWS` name
+others), and reads them back (about 40
 minutes at `HANDOFF_THREADS=6`).
 
 | Target | What it does |
@@ -214,9 +215,12 @@ minutes at `HANDOFF_THREADS=6`).
 | `make tile-final`, `make views` | the tile to GDS, and its abstract and timing views (one corner a session) |
 | `make top-final` | the top to GDS on the routed tile's views, then its closing stages once (`eco-all`: setup ECO, port and clock ECO with routing, setup ECO, hold ECO, output slew ECO) |
 | `make eco-drive` | release 1.1: a buffer by every output pin on a copy of the 1.0 database, in `build/eco_drive` |
-| `make signoff-tile`, `make signoff-top`, `make signoff-drive` | `signoff run` on the tile, the 1.0 top or the 1.1 top |
-| `make output-drive`, `make output-drive-1.0` | transition at every output pin with 10 fF and the budget loads at SS, TT and FF, slew inside the output paths, output setup and hold, on 1.1 or 1.0 |
-| `make scan-shift` | shifts a pattern through every scan chain of the final netlists (the top's of 1.1) |
+| `make eco-power-tile`, `make views-power`, `make eco-power-top` | release 1.2: the power ECO on a copy of the tile in `build/eco_power_tile`, its views in `build/views_power`, and the 1.2 top in `build/eco_power_top` |
+| `make signoff-tile`, `make signoff-top`, `make signoff-drive` | `signoff run` on the 1.0 tile, the 1.0 top or the 1.1 top |
+| `make signoff-power-tile`, `make signoff-power-top` | `signoff run` on the 1.2 tile and top |
+| `make power-breakdown`, `make clock-compare` | full-load power by level, unit, class and master; clock nets and flat clock arrivals of 1.2 against 1.1 |
+| `make output-drive`, `make output-drive-1.0` | transition at every output pin with 10 fF and the budget loads at SS, TT and FF, slew inside the output paths, output setup and hold, on 1.2 or 1.0 |
+| `make scan-shift` | shifts a pattern through every scan chain of the final netlists (those of 1.2) |
 | `make four-state` | four-state run after reset, on the RTL and the final netlists |
 | `make power` | the three power workloads at TT on the extracted final netlists |
 | `make flat-timing`, `make figures` | flat timing across the hierarchy; SLVT share, utilization and port skew |
