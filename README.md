@@ -95,16 +95,17 @@ Release 1.1 (the specification, Output drive; doc/release-1.1.rst):
   since the tile's GDS had been merged again after the tile's sign-off
   (runs/mothwort_eq_rebuild_U.rst); the tile's sign-off was run again
   (SIGNOFF PASS, 28 checks).
-- Open: `make signoff` has not been run end to end at this commit, so its
-  run time with the ECO, and its spread, are not measured (below). The
-  ECO's routing check needs about 31 GB. The router's checker reads 30
-  markers on single new nets of run W (and such markers on 1.0 nets too),
-  which sign-off's routing and DRC checks pass. New wires beside trunk
-  nets delay the clock at some tiles by coupling (up to 11.9 ps at SS at
-  `u_tile_12`; 3.4 ps on the tiles' average; the top's own registers
-  unchanged): every check passes with it, flat setup moves from +11.6 to
-  +13.5 ps and flat port skew from -20.6 to -22.1 ps, and the ECO's
-  routing keeps no distance from clock wires (runs/mothwort_eq_drive_W.rst).
+- Open: `make signoff` has not been run end to end on the 1.1 files, so
+  its run time with the ECO, and its spread, are not measured. The ECO's
+  routing check needed about 31 GB (it now runs in parts, above). The
+  router's checker reads 30 markers on single new nets of run W, all by
+  the edges of its own 3.99 um squares, which sign-off's routing and DRC
+  checks pass. New wires on the track next to nine trunk nets, which the
+  trunk's nondefault rule keeps free elsewhere, delay the clock at some
+  tiles by coupling (up to 11.9 ps at SS at `u_tile_12`; 3.4 ps on the
+  tiles' average; the top's own registers unchanged): every check passes
+  with it, flat setup moves from +11.6 to +13.5 ps and flat port skew from
+  -20.6 to -22.1 ps (runs/mothwort_eq_drive_W.rst).
 
 The figures below name their run. Release 1.0's come from run T (its ECO
 stage and own checks with the files of commit d9e573c, its sign-off with
