@@ -53,7 +53,9 @@ load as 192.59 mW against 212.72 mW, and the tiles 160.87 mW against
 inverter that keeps 20 ps shrunk as well (3,689 cells of 4,280 candidates,
 1,580 s of selection on the 1.1 database), gives 192.36 mW, and with the
 buffers alone (610 cells) 192.45 mW. The top's cells are therefore left as
-they are (``eco/power_top.tcl``).
+they are (``eco/power_top.tcl``). The tile's XOR2 and XNOR2 cells of the
+list alone (3,553 cells) give 203.36 mW, short of the 202.0 mW target, so a
+smaller change that routes fewer nets does not serve.
 
 Routing attempts
 ----------------
