@@ -1014,10 +1014,18 @@ tile (``eco/power_tile.tcl``, ``make eco-power-tile``):
    stay as release 1.0 gives them to the top.
 4. A resized cell keeps its origin and orientation. Its nets are routed
    again with every other wire held, and no new wire may run on the track
-   next to a clock wire, which the trunk's nondefault rule keeps free. The
+   next to a clock wire, which the trunk's nondefault rule keeps free, but
+   where it opens over a resized cell's pin. There a new net may run beside
+   one clock net for 2 um at most, about 0.2 fF of coupling. The
    router's checker then reads the new wires beside the held ones in parts
    of 20 um, as in release 1.1. Fill takes the freed sites, and the final
-   report and GDS are made as the flow's own stages make them.
+   report is made as the flow's own stage makes it.
+5. The new wires are longer than the ones they replace, and the final
+   report times the routed tile on them. Paths left under 13 ps of setup at
+   SS take the SLVT twins of their slowest free cells
+   (``eco/power_setup.tcl``), which have the same footprint and pins, so no
+   wire moves. Registers, the clock network and the port paths keep their
+   cells. The final report and GDS are then made again.
 
 The 1.2 tile's views must keep the 1.0 abstract byte for byte and every
 arc of its timing views within 1 ps (``scripts/compare_views.py``), and the

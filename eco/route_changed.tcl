@@ -56,15 +56,18 @@ set route_changed_script [file normalize [info script]]
 #
 # ROUTE_CHANGED_CLOCK_GAP is the number of tracks kept free on either side of
 # a clock wire on ROUTE_CHANGED_CLOCK_LAYERS, 0 to keep none. A new wire may
-# run beside a clock wire for ROUTE_CHANGED_CLOCK_RUN microns at most, which
-# leaves room for the openings over the changed nets' pins.
+# run beside a clock net's wires for ROUTE_CHANGED_CLOCK_RUN microns in all,
+# which leaves room for the openings over the changed nets' pins. Two microns
+# couple about 0.2 fF (run W's extraction gave 3.98 fF for 42 um beside a
+# trunk net), a few tenths of a picosecond on a leaf net. The arrival
+# comparisons of the views and of flat timing judge the clock itself.
 foreach {name value} {
   ROUTE_CHANGED_CHECK_PART 20
   ROUTE_CHANGED_CHECK_SQUARES {17 21.3 13.1}
   ROUTE_CHANGED_ROUNDS 3
   ROUTE_CHANGED_CLOCK_GAP 1
   ROUTE_CHANGED_CLOCK_LAYERS {M2 M3 M4 M5 M6 M7}
-  ROUTE_CHANGED_CLOCK_RUN 0.5
+  ROUTE_CHANGED_CLOCK_RUN 2
 } {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
@@ -569,7 +572,8 @@ proc route_changed_clock_check {names} {
             set run [expr {min($b2, $d2) - max($b1, $d1)}]
             if {$run > 0 && max($c1 - $a2, $a1 - $c2) < $distance && $clock ni $found} {
               lappend found $clock
-              dict incr runs [list $name $clock_name $layer] $run
+              dict lappend runs [list $name $clock_name $layer $c1] \
+                [list [expr {max($b1, $d1)}] [expr {min($b2, $d2)}]]
             }
           }
         }
@@ -577,11 +581,31 @@ proc route_changed_clock_check {names} {
     }
   }
 
-  # Sum the runs by pair of nets
+  # Sum the runs by pair of nets, counting once where shapes overlap
   set pairs [dict create]
-  foreach {key run} $runs {
-    lassign $key name clock_name layer
+  set totals [dict create]
+  foreach {key spans} $runs {
+    lassign $key name clock_name
+    set end ""
+    set run 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span b1 b2
+      if {$end eq "" || $b1 > $end} {
+        incr run [expr {$b2 - $b1}]
+        set end $b2
+      } elseif {$b2 > $end} {
+        incr run [expr {$b2 - $end}]
+        set end $b2
+      }
+    }
     dict incr pairs [list $name $clock_name] $run
+    dict incr totals $clock_name $run
+  }
+
+  # Report the clock nets with the most new wire beside them
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $totals]
+  foreach {clock_name run} [lrange $ranked 0 9] {
+    puts [format "route_changed_nets: %.3f um of new wires beside %s" [expr {double($run) / $dbu}] $clock_name]
   }
   set longest 0
   set over {}
@@ -676,7 +700,9 @@ proc route_changed_nets {nets {movable_limit 0}} {
     }
   }
 
-  # Check the new wires' distance to the clock wires
+  # Save the routed database, then check the new wires' distance to the
+  # clock wires
+  write_db $work/routed.odb
   route_changed_clock_check [concat $names $moved]
 
   # Check that a wire reaches every pin of the changed nets

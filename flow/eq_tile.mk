@@ -86,13 +86,24 @@ ECO_ROUTE_ROUNDS ?= 6
 
 eco-power: $(POWER_RESULTS)/6_eco_power.done
 
-$(POWER_RESULTS)/6_eco_power.done: $(TILE_RESULTS)/6_final.odb
+$(POWER_RESULTS)/6_eco_power_route.done: $(TILE_RESULTS)/6_final.odb
 	rm -rf $(POWER_WORK)
 	mkdir -p $(POWER_RESULTS)
 	cd $(TILE_RESULTS) && cp -p $(POWER_FILES) $(POWER_RESULTS)/
 	$(POWER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/power_tile.tcl RUN_LOG_NAME_STEM=6_0_eco_power \
 	  ECO_POWER_SETUP=$(ECO_POWER_SETUP) ECO_POWER_SLEW=$(ECO_POWER_SLEW) \
 	  ECO_ROUTE_MOVABLE=$(ECO_ROUTE_MOVABLE) ROUTE_CHANGED_ROUNDS=$(ECO_ROUTE_ROUNDS)
+	$(POWER_ORFS) do-6_report
+	cd $(POWER_RESULTS) && cp -p 6_1_fill.odb 6_1_route.odb && cp -p 6_final.spef 6_1_route.spef
+	touch $@
+
+# Swap the data path cells of paths under the margin to SLVT on the routed
+# wires' extraction, then report and stream again. Run X's routing left
+# -8.8 ps where the selection had kept 15 ps on the released wires.
+ECO_POWER_SETUP_MARGIN ?= 13
+$(POWER_RESULTS)/6_eco_power.done: $(POWER_RESULTS)/6_eco_power_route.done
+	$(POWER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/power_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_power_setup \
+	  ECO_POWER_SETUP_MARGIN=$(ECO_POWER_SETUP_MARGIN) ECO_POWER_SETUP_GOAL=10 ECO_POWER_HOLD_GOAL=6
 	$(POWER_ORFS) do-6_report do-gds
 	touch $@
 
