@@ -144,6 +144,122 @@ foreach name [concat [cone $data_inputs output] [cone [all_outputs] input]] {
   dict set kept $name port
 }
 set port_cells [dict size $kept]
+
+# Keep the port paths' nets as routed: a cell with a pin on one keeps its
+# master, so that no such net is routed again and the tile's port timing
+# stays as the released views give it
+set kept_nets [dict create]
+foreach name [dict keys $kept] {
+  set cell [get_cells $name]
+  if {[regexp $sequential [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell]] {
+    dict set kept_nets [get_full_name $net] port
+  }
+}
+foreach port [concat $data_inputs [all_outputs]] {
+  foreach net [get_nets -quiet [get_full_name $port]] {
+    dict set kept_nets [get_full_name $net] port
+  }
+}
+
+# Keep the nets beside clock wires as routed too. The routing keeps new
+# wires off the track next to a clock wire, so a net routed again there
+# would take its coupling away from the clock: in run X's attempt 8 the
+# clock nets lost 45 fF in all and the tile's clock path 2.5 ps at SS.
+source $::env(PROJECT_ROOT)/eco/route_changed.tcl
+set tech [ord::get_db_tech]
+set gap [expr {max(1, $::env(ROUTE_CHANGED_CLOCK_GAP))}]
+set reach [dict create]
+foreach layer_name $::env(ROUTE_CHANGED_CLOCK_LAYERS) {
+  lassign [route_changed_layer [$tech findLayer $layer_name]] across pitch width
+  dict set reach $layer_name [list $across $pitch [expr {round(($gap + 0.5) * $pitch) - $width}]]
+}
+proc wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $rects
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || ![dict exists $::reach [set layer [[$shape getTechLayer] getName]]]} {
+        continue
+      }
+      lassign [dict get $::reach $layer] across pitch distance
+      if {$across eq "y"} {
+        lappend rects [list $layer [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]]
+      } else {
+        lappend rects [list $layer [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+  return $rects
+}
+array set clock_index {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach rect [wire_rects $net] {
+      lassign $rect layer a1 a2 b1 b2
+      set pitch [lindex [dict get $reach $layer] 1]
+      for {set k [expr {$a1 / $pitch}]} {$k <= $a2 / $pitch} {incr k} {
+        lappend clock_index($layer,$k) [list $a1 $a2 $b1 $b2]
+      }
+    }
+  }
+}
+set beside 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set near 0
+  foreach rect [wire_rects $net] {
+    lassign $rect layer a1 a2 b1 b2
+    lassign [dict get $reach $layer] across pitch distance
+    for {set k [expr {($a1 - $distance) / $pitch}]} {$k <= ($a2 + $distance) / $pitch && !$near} {incr k} {
+      if {![info exists clock_index($layer,$k)]} {
+        continue
+      }
+      foreach clock $clock_index($layer,$k) {
+        lassign $clock c1 c2 d1 d2
+        if {min($b2, $d2) > max($b1, $d1) && max($c1 - $a2, $a1 - $c2) < $distance} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {$near && ![dict exists $kept_nets [$net getName]]} {
+    dict set kept_nets [$net getName] clock
+    incr beside
+  }
+}
+set net_cells 0
+dict for {name why} $kept_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set cell_name [[$iterm getInst] getName]
+    if {![dict exists $kept $cell_name]} {
+      dict set kept $cell_name net
+      incr net_cells
+    }
+  }
+}
+puts "power_select: [dict size $kept_nets] nets kept as routed ($beside beside clock wires),\
+  $net_cells more cells kept on them"
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
