@@ -1011,7 +1011,11 @@ tile (``eco/power_tile.tcl``, ``make eco-power-tile``):
 3. The clock network, the registers, and every cell between a data input
    and its first registers or between the last registers and an output keep
    their sizes, so that the tile's clock tree and the timing of its ports
-   stay as release 1.0 gives them to the top.
+   stay as release 1.0 gives them to the top. So does every cell with a pin
+   on a net of those port paths, or on a net with a wire on the track next
+   to a clock wire, since resizing it would route that net again: a port
+   net would change, and a net moved off the clock's next track would take
+   its coupling away from the clock and speed the clock up.
 4. A resized cell keeps its origin and orientation. Its nets are routed
    again with every other wire held, and no new wire may run on the track
    next to a clock wire, which the trunk's nondefault rule keeps free, but
