@@ -174,10 +174,11 @@ eco-power: $(POWER_RESULTS)/6_eco_power.done
 # budgets rest on it
 $(POWER_RESULTS)/6_eco_power.done: $(ECO_RESULTS)/6_eco_drive.done $(POWER_TILE_VIEWS)/source
 	cmp $(TOP_ROOT)/build/views/eq_tile.lef $(POWER_TILE_VIEWS)/eq_tile.lef
-	for view in slow typical fast; do \
+	status=0; for view in slow typical fast; do \
 	  python3 $(TOP_ROOT)/scripts/compare_views.py --tolerance 1.0 $(TOP_ROOT)/build/views/eq_tile_$$view.lib \
-	    $(POWER_TILE_VIEWS)/eq_tile_$$view.lib | tee $(POWER_TILE_VIEWS)/compare_$$view.txt || exit 1; \
-	done
+	    $(POWER_TILE_VIEWS)/eq_tile_$$view.lib > $(POWER_TILE_VIEWS)/compare_$$view.txt || status=1; \
+	  cat $(POWER_TILE_VIEWS)/compare_$$view.txt; \
+	done; exit $$status
 	rm -rf $(POWER_WORK)
 	mkdir -p $(POWER_RESULTS)
 	cd $(ECO_RESULTS) && cp -p $(ECO_FILES) $(POWER_RESULTS)/

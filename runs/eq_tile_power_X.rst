@@ -245,6 +245,128 @@ leaves 6,851 candidates, of which 6,208 take a smaller drive (2,598 of them
 XNOR2x2 to XNOR2xp5) with 16.7 ps of setup left; 12,850 nets are routed
 again.
 
+Attempt 9
+---------
+
+Attempt 9 (the files of commit 2f9b47d, with the pipe of the top's view
+comparison as described below) ran 1 h 24 min on 12 threads. The first
+routing of the 12,850 nets peaked at 29.3 GB, the later ones at 9 to 21 GB,
+and the checker in parts at 4.8 GB. The checker's markers went from 157 to
+23, 11, 7, 4 and 0 in the six rounds, and 90 held nets were laid again. 120
+new nets run beside a clock net, none for more than 0.792 um. Fill placed
+29,829 cells.
+
+The first final report read +7.65 ps of setup at SS, and the setup stage
+swapped 6 cells (two BUFx3, OR5x1, AND3x1, NOR2xp67, INVxp33) on the 4
+endpoints under 13 ps, for +17.53 ps, with hold at +9.20 ps.
+
+.. list-table:: Attempts 8 and 9 against the released tile
+   :header-rows: 1
+
+   * - Figure
+     - Released (1.0)
+     - Attempt 8
+     - Attempt 9
+   * - Cells resized by the selection
+     -
+     - 8,686
+     - 6,208
+   * - Cells swapped to SLVT after routing
+     -
+     - 17
+     - 6
+   * - Nets routed again
+     -
+     - 16,797
+     - 12,850
+   * - Net capacitance, all nets (fF)
+     - 19,611
+     - 20,053
+     - 20,013
+   * - Clock nets' capacitance, change in all (fF)
+     -
+     - -44.8
+     - -0.4
+   * - Sign-off power (mW)
+     - 11.047
+     - 9.820
+     - 10.177
+   * - Setup at SS, sign-off (ps)
+     - +40.6
+     - +14.4
+     - +17.5
+   * - Hold, sign-off (ps)
+     - +9.8
+     - +9.4
+     - +9.2
+   * - Clock tree path at SS, view (ps change)
+     -
+     - -2.5
+     - -0.1
+   * - Worst port arc at SS, view (ps change)
+     -
+     - +10.7 (``coef_data[127]`` setup)
+     - +4.2 (``win_data[108]`` setup)
+
+The capacitances come from the selection's extraction of the released tile
+and the final report's SPEF of each attempt, the sign-off figures from
+``signoff run signoff/eq_tile_power.toml --record``, the view changes from
+``scripts/compare_views.py``. Attempt 9's tile passes that sign-off
+(SIGNOFF PASS, 28 checks), whose rows in runs/signoff.csv are its figures.
+
+Its views keep the clock within 0.11 ps but still fail the comparison on
+the port arcs:
+
+::
+
+   compare_views: /work/main/build/views/eq_tile_slow.lib against /work/main/build/views_power/eq_tile_slow.lib
+   arc or table                 worst change  where
+   capacitance                         0.143  coef_data[258] from - (capacitance)
+   hold_rising                        -3.786  win_data[9] from clk (rise_constraint)  over
+   max_clock_tree_path                -0.111  clk from - (cell_rise)
+   min_clock_tree_path                 0.066  clk from - (cell_rise)
+   rising_edge                         2.570  err_sign[1] from clk (cell_fall)  over
+   setup_rising                        4.228  win_data[108] from clk (rise_constraint)  over
+   compare_views: FAIL
+
+The port nets' own capacitance moved by 0.143 fF at most (``coef_data[258]``,
+2.263 to 2.406 fF), so the change lies on the port paths inside the tile.
+The selection keeps their cells and nets, but the routing procedure may
+still lay a held net again when the checker names it beside a changed net
+(90 nets here), and new wires may take the tracks next to a port path net,
+which adds coupling, as they did beside the clock before the keep-out. Not
+yet traced net by net. The top's view comparison in
+``flow/mothwort_eq.mk`` passed its output through a pipe that dropped the
+comparison's failure, so the 1.2 top was built on these views; the recipe
+now keeps the status.
+
+Port arcs
+---------
+
+On attempt 9's tile, OpenSTA at SS on the released and the new extraction
+(the same netlist and constraints, ``report_checks -from win_data[9]``)
+shows where the port arc moved. The net from the input buffer to the
+window register, a held net whose cells kept their masters, gained 1.0 fF
+and 1.7 ps of wire delay:
+
+::
+
+   released   15.82  106.63   51.19  705.35 ^ input414/Y (BUFx2_ASAP7_75t_L)
+                     120.97   21.38  726.73 ^ window_q[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   attempt 9  16.82  113.25   52.81  707.08 ^ input414/Y (BUFx2_ASAP7_75t_L)
+                     129.00   23.07  730.15 ^ window_q[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+
+New wires beside a port path net add coupling to it, and old ones routed
+away take it off, as with the clock. Keeping the port paths within 1 ps
+therefore needs what the clock has: a free track beside the port path nets
+for the new wires, and the nets beside them kept as routed. The selection
+with those nets kept as well was tried on the released tile: 3,650 nets lie
+beside port path nets, 17,993 cells are then kept, and only 3,963 cells are
+candidates, against 6,851 in attempt 9. At the saving per resized cell of
+attempt 9 by sign-off's power figure (0.87 mW a tile for 6,208 cells), that
+would recover about 8 mW for the 16 tiles, against the 10.7 mW that the
+202.0 mW target needs below release 1.1; not built.
+
 Open
 ----
 

@@ -11,6 +11,18 @@ eq_tile,setup_slack_ns,0.040604
 eq_tile,synth_cells,23938
 eq_tile,timed_endpoints,6214
 eq_tile,wire_length_um,112378
+eq_tile_power,cell_area_um2,3004.6
+eq_tile_power,core_area_um2,5412.1
+eq_tile_power,die_area_um2,5738.69
+eq_tile_power,excepted_endpoints,0
+eq_tile_power,exceptions,2
+eq_tile_power,hold_slack_ns,0.009202
+eq_tile_power,period_ns,1
+eq_tile_power,power_mw,10.1772
+eq_tile_power,setup_slack_ns,0.017527
+eq_tile_power,synth_cells,23938
+eq_tile_power,timed_endpoints,6214
+eq_tile_power,wire_length_um,114561
 mothwort_eq,bench_symbols_per_cycle,16
 mothwort_eq,bench_training_cycles,35
 mothwort_eq,cell_area_um2,7777.34

@@ -22,32 +22,44 @@ of versions 1.0 and 1.1 in [doc/release-1.0.rst](doc/release-1.0.rst) and
 ## Status
 
 Release 1.2 (power recovery; the specification, Power recovery) is in
-progress and nothing of it is signed off. Done so far:
+progress and not released. The 1.2 tile passes its own sign-off, but its
+views move the tile's port timing by more than the 1 ps that the top's
+budgets allow, so the tile will be built again. Done so far:
 
 - The power breakdown of release 1.1 at full load, by level, unit, class
   and master (runs/power_breakdown_W.rst, `scripts/power_breakdown.sh`):
   the tiles draw 181.0 of 212.7 mW, their XNOR2x2 cells 34.1 mW; the top's
   31.7 mW lie mostly in the sample bus wires and the clock.
-- The tile's ECO (`eco/power_tile.tcl`, `make eco-power-tile`) chooses
-  8,686 of the tile's 24,236 cells for a smaller drive in place. On release
-  1.1's activity and wires this estimates the full load at 192.6 mW, under
-  the 202.0 mW target; shrinking the top's buffers and inverters as well
-  would save 0.23 mW more, so the top keeps its cells.
-- The ECO's routing keeps one free track beside clock wires, its checker
-  runs in 20 um parts (2.5 GB on run W's database, where the whole box took
-  31 GB) and keeps only markers that it finds with sign-off's three square
-  sizes.
+- The tile's ECO routes to the end (run X, runs/eq_tile_power_X.rst). Its
+  ninth attempt (commit 2f9b47d) resized 6,208 of the tile's 24,236 cells
+  in place, routed their 12,850 nets with every other wire held and one
+  track kept free beside clock wires until the router's checker read no
+  marker (six rounds), and swapped 6 cells of the paths left under 13 ps
+  to SLVT (`eco/power_setup.tcl`). Cells on port path nets and on nets
+  beside clock wires keep their masters, since routing those nets again
+  had moved the clock path by 2.5 ps and the port arcs by 10.7 ps in
+  attempt 8.
+- `signoff run signoff/eq_tile_power.toml --record` on that tile: SIGNOFF
+  PASS, 28 checks. Power 10.177 mW against the 1.0 tile's 11.047 mW
+  (-7.9%), setup +17.5 ps at SS, hold +9.2 ps; logic, pins, pin order,
+  outline, clock tree and placement unchanged. Its rows in
+  runs/signoff.csv are that run's.
+- Its views keep the clock tree path within 0.11 ps of the 1.0 views, but
+  the port arcs move by up to 4.2 ps at SS (`win_data[108]` setup,
+  `win_data[9]` hold -3.8 ps, clock to `err_sign[1]` +2.6 ps), against
+  1 ps. This is listed in `signoff/pending`. The next build keeps new
+  wires off the tracks beside port path nets as beside the clock, and
+  lays no port path net again (not yet written).
+- The released configurations still pass on their own databases after
+  the split of their common settings: the 1.0 tile (28 checks), the 1.0
+  top (30) and the 1.1 top (31), with the lock.
 - Release 1.1's clock shift is traced (the ECO's routing read the trunk
   without its nondefault rule), and its 30 checker markers are explained
   (runs/mothwort_eq_drive_W.rst).
 
-Open: the tile's ECO has not yet routed to the end (run X,
-runs/eq_tile_power_X.rst). Its sixth attempt routed the 16,797 nets and
-cleared the checker's markers from 136 to 42 to 5 in its three rounds, then
-stopped; the tile's ECO now allows six rounds. So the 1.2 tile and top,
-their sign-offs, power and own checks, the hand-off of 1.2 and the clean
-`make signoff` of the release commit are still to come.
-
+Open: the 1.2 tile that keeps its port timing, the 1.2 top's sign-off on
+its views, power and own checks on the 1.2 databases, the hand-off of 1.2,
+the release note and the clean `make signoff` of the release commit.
 Release 1.1 is signed off: the 1.0 database through the output drive ECO
 (run W, runs/mothwort_eq_drive_W.rst). Release 1.0 stays signed off at both
 levels; its top is run T (run Q's database through the output slew ECO),
