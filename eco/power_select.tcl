@@ -164,6 +164,13 @@ foreach port [concat $data_inputs [all_outputs]] {
   }
 }
 
+# Write the port path nets, which the routing keeps like clock nets: no new
+# wire on their next tracks, where it would add coupling (attempt 9's
+# win_data[9] arc gained 1.0 fF and 1.7 ps so)
+set file [open [file rootname $::env(ECO_POWER_LIST)].guard w]
+puts $file [join [lsort [dict keys $kept_nets]] \n]
+close $file
+
 # Keep the nets beside clock wires as routed too. The routing keeps new
 # wires off the track next to a clock wire, so a net routed again there
 # would take its coupling away from the clock: in run X's attempt 8 the

@@ -23,6 +23,7 @@ remove_fillers
 set resized [power_resize $changes]
 set nets [power_nets $resized]
 puts "Nets to route: [llength $nets]"
+set ::env(ROUTE_CHANGED_GUARD_FILE) $::env(RESULTS_DIR)/6_0_power_list.guard
 route_changed_nets $nets $::env(ECO_ROUTE_MOVABLE)
 
 # Open the band again and fill the rows

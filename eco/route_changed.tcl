@@ -55,7 +55,9 @@ set route_changed_script [file normalize [info script]]
 # tiles, is checked in under half the time with 50 um parts, at 3.5 GB.
 #
 # ROUTE_CHANGED_CLOCK_GAP is the number of tracks kept free on either side of
-# a clock wire on ROUTE_CHANGED_CLOCK_LAYERS, 0 to keep none. A new wire may
+# a clock wire on ROUTE_CHANGED_CLOCK_LAYERS, 0 to keep none. The nets named
+# in the file ROUTE_CHANGED_GUARD_FILE, if set, are kept like clock nets:
+# new wires keep off their next tracks and they are never laid again. A new wire may
 # run beside a clock net's wires for ROUTE_CHANGED_CLOCK_RUN microns in all,
 # which leaves room for the openings over the changed nets' pins. Two microns
 # couple about 0.2 fF (run W's extraction gave 3.98 fF for 42 um beside a
@@ -72,6 +74,24 @@ foreach {name value} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
+}
+
+# Clock nets and the nets of ROUTE_CHANGED_GUARD_FILE, read when first asked
+set route_changed_guard_source ""
+set route_changed_guarded [dict create]
+proc route_changed_guarded {net} {
+  set source [expr {[info exists ::env(ROUTE_CHANGED_GUARD_FILE)] ? $::env(ROUTE_CHANGED_GUARD_FILE) : ""}]
+  if {$source ne $::route_changed_guard_source} {
+    set ::route_changed_guarded [dict create]
+    set file [open $source r]
+    foreach name [split [string trim [read $file]] \n] {
+      dict set ::route_changed_guarded $name 1
+    }
+    close $file
+    set ::route_changed_guard_source $source
+    puts "route_changed: [dict size $::route_changed_guarded] nets kept like clock nets, from $source"
+  }
+  return [expr {[$net getSigType] eq "CLOCK" || [dict exists $::route_changed_guarded [$net getName]]}]
 }
 
 # Peak resident memory of this session in GB
@@ -135,8 +155,8 @@ proc route_changed_around {report taken} {
       }
       foreach iterm [$instance getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-            || [llength [$net getBTerms]] > 0} {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+            || [route_changed_guarded $net] || [llength [$net getBTerms]] > 0} {
           continue
         }
         set name [$net getName]
@@ -211,7 +231,7 @@ proc route_changed_route {work names movable movable_limit round} {
     foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
       set net [$block findNet $name]
       if {$net ne "NULL" && $name ni $names && $name ni $movable && $name ni $blockers
-          && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          && [$net getSigType] ni {POWER GROUND} && ![route_changed_guarded $net]} {
         lappend blockers $name
       }
     }
@@ -519,7 +539,7 @@ proc route_changed_clock_check {names} {
   # Index the clock wires by layer and track
   array set index {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [set wire [$net getWire]] eq "NULL"} {
+    if {![route_changed_guarded $net] || [set wire [$net getWire]] eq "NULL"} {
       continue
     }
     $path_iterator begin $wire
@@ -546,7 +566,7 @@ proc route_changed_clock_check {names} {
   set runs [dict create]
   foreach name $names {
     set net [$block findNet $name]
-    if {[$net getSigType] eq "CLOCK" || [set wire [$net getWire]] eq "NULL"} {
+    if {[route_changed_guarded $net] || [set wire [$net getWire]] eq "NULL"} {
       continue
     }
     $path_iterator begin $wire
@@ -678,7 +698,8 @@ proc route_changed_nets {nets {movable_limit 0}} {
             lappend route $name
           }
         } elseif {$net ne "NULL" && $name ni $movable && $name ni $blockers
-                  && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
+                  && [$net getSigType] ni {POWER GROUND} && ![route_changed_guarded $net]
+                  && ![$net isSpecial]} {
           lappend blockers $name
         }
       }
@@ -910,7 +931,7 @@ if {[info exists ::env(ROUTE_CHANGED_WORK)] && $::env(ROUTE_CHANGED_KIND) eq "ro
     if {[$net isSpecial] || [dict exists $free [$net getName]] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set clock [route_changed_guarded $net]
     $net clearGuides
     foreach iterm [$net getITerms] {
       $iterm disconnect
