@@ -340,6 +340,98 @@ yet traced net by net. The top's view comparison in
 comparison's failure, so the 1.2 top was built on these views; the recipe
 now keeps the status.
 
+Workload power with attempt 9's tile
+------------------------------------
+
+``scripts/power_workloads.sh`` (the script of ``make power``, unchanged
+since run W) on attempt 9's tile netlist and database and the 1.2 top,
+whose cells and wires are those of run W, with 3 threads (27 min):
+
+::
+
+   run          cycles   total_mW   tiles_mW     top_mW   clock_mW  saif_pins
+   workload       4146    198.775    167.061     31.714     31.976     99.86%
+   partial        4146     56.264     44.076     12.188     11.552     99.86%
+   idle           2000      9.177      3.509      5.668      4.737     99.86%
+
+   idle     / workload    4.62%  (limit 15%)  PASS
+   partial  / workload   28.31%  (limit 40%)  PASS
+
+.. list-table:: Full load at TT, release 1.1 (run W) and attempt 9
+   :header-rows: 1
+
+   * - Part
+     - 1.1 (mW)
+     - Attempt 9 (mW)
+     - Change
+   * - Total
+     - 212.716
+     - 198.775
+     - -6.55%
+   * - 16 tiles
+     - 181.005
+     - 167.061
+     - -7.70%
+   * - Top's own cells
+     - 31.711
+     - 31.714
+     - 0.0%
+   * - Clock network
+     - 31.977
+     - 31.976
+     - 0.0%
+
+The full load is 3.2 mW under the 202.0 mW target, and the top and the
+clock draw what they drew.
+
+Flat timing and clock arrivals with attempt 9's tile
+----------------------------------------------------
+
+``scripts/flat_timing.sh`` on attempt 9's tile and the 1.2 top, and
+``scripts/clock_compare.py`` against run W's flat timing (``build/flat_1.1``),
+as ``make flat-timing clock-compare`` run them:
+
+::
+
+   flat.SS.summary:pass  setup  SS  clk            WNS     13.5 ps  TNS       0.0 ps  violating      0  worst at u_correlator.sum_q[6][4]$_DFFE_PP_/D
+   flat.SS.summary:pass  setup  SS  reg_clk        WNS   5800.3 ps  TNS       0.0 ps  violating      0  worst at reg_rdata[29]
+   flat.SS.summary:pass  setup  SS  path delay     WNS    193.3 ps  TNS       0.0 ps  violating      0  worst at _52485_/A1
+   flat.SS.summary:pass  hold   SS  clk            WNS     10.9 ps  TNS       0.0 ps  violating      0  worst at u_regbank.packets[18]$_SDFFCE_PN0P_/SI
+   flat.SS.summary:pass  hold   SS  reg_clk        WNS     21.7 ps  TNS       0.0 ps  violating      0  worst at u_regport.acc_wdata[1]$_DFFE_PP_/SI
+   flat.SS.summary:pass  port skew SS clk: 1284 port registers, worst -22.0 ps at u_tile_10/soft_data[20]$_SDFFCE_PN0P_/CLK (665.1 ps against the mean 687.1 ps of 29680 registers), at most 50 ps
+   flat.FF.summary:pass  hold   FF  clk            WNS      3.0 ps  TNS       0.0 ps  violating      0  worst at u_inverter.w22[11]$_DFFE_PP_/SI
+   flat.FF.summary:pass  hold   FF  reg_clk        WNS      4.1 ps  TNS       0.0 ps  violating      0  worst at u_regport.port_wdata[7]$_DFF_P_/D
+
+   largest change +0.00 fF, sum of changes 0.00 fF
+   largest change -0.20 fF, sum of changes 3.56 fF
+   level      registers  before ps   after ps  mean change  largest
+   top              845      633.0      633.0         +0.0     +0.0
+   u_tile_0          34      688.5      688.5         +0.0     -0.1
+   u_tile_1          32      682.5      682.6         +0.0     +0.1
+   u_tile_2          32      684.1      684.2         +0.0     +0.1
+   u_tile_3          32      687.0      687.1         +0.0     +0.1
+   u_tile_4          32      689.8      689.8         +0.0     +0.1
+   u_tile_5          32      698.8      698.9         +0.0     +0.1
+   u_tile_6          32      673.4      673.4         +0.0     +0.1
+   u_tile_7          32      669.9      669.9         +0.0     +0.1
+   u_tile_8          32      680.8      680.9         +0.0     +0.1
+   u_tile_9          32      675.6      675.6         +0.0     +0.1
+   u_tile_10         32      665.6      665.6         +0.0     +0.1
+   u_tile_11         32      674.9      675.0         +0.0     +0.1
+   u_tile_12         32      677.2      677.3         +0.0     +0.1
+   u_tile_13         32      685.9      685.9         +0.0     +0.1
+   u_tile_14         32      672.2      672.2         +0.0     +0.1
+   u_tile_15         32      682.7      682.8         +0.0     +0.1
+   clock_compare: largest arrival change 0.1 ps against 2.0 ps
+   clock_compare: PASS
+
+No clock net of the top changed, the tile's clock nets moved by 0.20 fF at
+most (the two "largest change" lines are the top's 854 clock nets and the
+tile's 214), and no tile's port registers see the clock more than 0.1 ps
+later or earlier than in release 1.1, against the 2 ps allowed. Flat setup
+and hold are those of run W, and the port skew reads -22.0 ps against
+-22.1 ps.
+
 Port arcs
 ---------
 
@@ -366,6 +458,13 @@ candidates, against 6,851 in attempt 9. At the saving per resized cell of
 attempt 9 by sign-off's power figure (0.87 mW a tile for 6,208 cells), that
 would recover about 8 mW for the 16 tiles, against the 10.7 mW that the
 202.0 mW target needs below release 1.1; not built.
+
+The first half of that, which costs no candidate, is written for attempt
+10: the selection writes the 1,349 port path nets to a list
+(``6_0_power_list.guard``) and the routing procedure treats them as it
+treats clock nets (``ROUTE_CHANGED_GUARD_FILE``), with a free track beside
+them and never laid again. The cell list stays that of attempt 9. Not yet
+routed.
 
 Open
 ----

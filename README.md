@@ -47,9 +47,22 @@ budgets allow, so the tile will be built again. Done so far:
 - Its views keep the clock tree path within 0.11 ps of the 1.0 views, but
   the port arcs move by up to 4.2 ps at SS (`win_data[108]` setup,
   `win_data[9]` hold -3.8 ps, clock to `err_sign[1]` +2.6 ps), against
-  1 ps. This is listed in `signoff/pending`. The next build keeps new
-  wires off the tracks beside port path nets as beside the clock, and
-  lays no port path net again (not yet written).
+  1 ps. This is listed in `signoff/pending`. The procedure now keeps new
+  wires off the tracks beside the 1,349 port path nets as beside the clock
+  and never lays such a net again (commit 75f6c37, the same 6,208 cells);
+  that build has not been routed yet. Keeping the nets beside the port
+  path nets as routed too, as for the clock, would leave only 3,963
+  candidates, an estimated 8 mW of the 10.7 mW that the 202.0 mW target
+  needs, so the 1 ps and the power target may not both be met by resizing
+  alone (runs/eq_tile_power_X.rst).
+- With that tile in the 1.2 top (the top's own cells and wires as in
+  1.1), `make power`'s script gives 198.775 mW at full load at TT against
+  1.1's 212.716 mW (-6.55%, target at most 202.0 mW), the tiles 167.06 mW
+  against 181.00 mW; idle 4.62% and partial load 28.31%. Flat timing reads
+  setup +13.5 ps at SS, hold +10.9 ps at SS and +3.0 ps at FF, port skew
+  -22.0 ps, and the clock comparison moves no port register's clock by
+  more than 0.1 ps against 1.1 (limit 2 ps), no top clock net at all
+  (runs/eq_tile_power_X.rst).
 - The released configurations still pass on their own databases after
   the split of their common settings: the 1.0 tile (28 checks), the 1.0
   top (30) and the 1.1 top (31), with the lock.
