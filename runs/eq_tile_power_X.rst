@@ -432,6 +432,27 @@ later or earlier than in release 1.1, against the 2 ps allowed. Flat setup
 and hold are those of run W, and the port skew reads -22.0 ps against
 -22.1 ps.
 
+Top sign-off with attempt 9's tile
+----------------------------------
+
+``signoff run signoff/mothwort_eq_power.toml --record`` (1 h 0 min at
+``-j 6``, beside other work) on the 1.2 top, which holds attempt 9's views
+and GDS:
+
+::
+
+   figures: ... power_mw=194.36 ... setup_slack_ns=0.013506 hold_slack_ns=0.002968 ...
+   SIGNOFF FAIL mothwort_eq_power (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+The frozen check stops with "frozen.start is the final layout itself": the
+top's ECO resizes no top cell (``ECO_POWER_TOP_FAMILIES`` empty), so its
+final database equals the 1.1 database byte for byte (``cmp``), and only
+the merged GDS and the tile's views differ. The goals on cells added and
+moved then have no figure. The goals on power (194.36 mW against at most
+197.885 mW), setup and hold pass, and so do levels, DRC on the sampled
+windows, LVS and routing with the 1.2 tile. The run's rows were not kept in
+runs/signoff.csv.
+
 Port arcs
 ---------
 

@@ -63,6 +63,15 @@ budgets allow, so the tile will be built again. Done so far:
   -22.0 ps, and the clock comparison moves no port register's clock by
   more than 0.1 ps against 1.1 (limit 2 ps), no top clock net at all
   (runs/eq_tile_power_X.rst).
+- `signoff run signoff/mothwort_eq_power.toml --record` on the 1.2 top with
+  that tile: SIGNOFF FAIL, 28 checks passed, `frozen` and `goals` failed.
+  The top's ECO changes no top cell, so its database is the 1.1 database
+  byte for byte, and sign-off stops a frozen comparison of a layout with
+  itself; the goals on cells added and moved then have no figure. Every
+  other goal holds: power 194.36 mW (1.1: 208.3 mW, goal at most
+  197.885 mW), setup +13.5 ps, hold +2.968 ps, and levels, DRC, LVS and
+  routing pass with the 1.2 tile. Both items are in `signoff/pending`, and
+  the run's rows were not kept.
 - The released configurations still pass on their own databases after
   the split of their common settings: the 1.0 tile (28 checks), the 1.0
   top (30) and the 1.1 top (31), with the lock.
@@ -70,9 +79,12 @@ budgets allow, so the tile will be built again. Done so far:
   without its nondefault rule), and its 30 checker markers are explained
   (runs/mothwort_eq_drive_W.rst).
 
-Open: the 1.2 tile that keeps its port timing, the 1.2 top's sign-off on
-its views, power and own checks on the 1.2 databases, the hand-off of 1.2,
-the release note and the clean `make signoff` of the release commit.
+Open: the 1.2 tile that keeps its port timing (attempt 10), a form of the
+1.2 top's frozen check for a top database that does not change, the 1.2
+sign-offs with `--release`, the own checks that have not yet run on the
+1.2 databases (scan shift, four-state, figures, output drive), the
+hand-off of 1.2, the release note and the clean `make signoff` of the
+release commit.
 Release 1.1 is signed off: the 1.0 database through the output drive ECO
 (run W, runs/mothwort_eq_drive_W.rst). Release 1.0 stays signed off at both
 levels; its top is run T (run Q's database through the output slew ECO),
