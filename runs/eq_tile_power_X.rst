@@ -435,7 +435,7 @@ and hold are those of run W, and the port skew reads -22.0 ps against
 Top sign-off with attempt 9's tile
 ----------------------------------
 
-``signoff run signoff/mothwort_eq_power.toml --record`` (1 h 0 min at
+``signoff run signoff/mothwort_eq_power.toml --record`` (53 min at
 ``-j 6``, beside other work) on the 1.2 top, which holds attempt 9's views
 and GDS:
 
