@@ -63,6 +63,13 @@ budgets allow, so the tile will be built again. Done so far:
   -22.0 ps, and the clock comparison moves no port register's clock by
   more than 0.1 ps against 1.1 (limit 2 ps), no top clock net at all
   (runs/eq_tile_power_X.rst).
+- The other own checks on these 1.2 databases all pass: output drive
+  (worst 75.9 ps at SS with 10 fF, none of 556 outputs over 100 ps), scan
+  shift of the tile's chain and the top's 9 chains, four-state after reset
+  on the gates, figures (SLVT share 1.31%, 5,864 of 448,716 cells), and
+  `make handoff` with its read-back (Hand-off check PASS). They were run
+  with the scripts of commit 4cc8bc1 through the Makefile's commands, not
+  through `make signoff`, and are recorded in no run record yet.
 - `signoff run signoff/mothwort_eq_power.toml --record` on the 1.2 top with
   that tile: SIGNOFF FAIL, 28 checks passed, `frozen` and `goals` failed.
   The top's ECO changes no top cell, so its database is the 1.1 database
@@ -81,9 +88,8 @@ budgets allow, so the tile will be built again. Done so far:
 
 Open: the 1.2 tile that keeps its port timing (attempt 10), a form of the
 1.2 top's frozen check for a top database that does not change, the 1.2
-sign-offs with `--release`, the own checks that have not yet run on the
-1.2 databases (scan shift, four-state, figures, output drive), the
-hand-off of 1.2, the release note and the clean `make signoff` of the
+sign-offs with `--release`, the own checks and hand-off again on the
+final 1.2 databases, the release note and the clean `make signoff` of the
 release commit.
 Release 1.1 is signed off: the 1.0 database through the output drive ECO
 (run W, runs/mothwort_eq_drive_W.rst). Release 1.0 stays signed off at both
