@@ -160,7 +160,9 @@ the first accepted start after a reset are dropped.
 
 ``soft_valid`` is 1 for exactly the payload beats of packets whose start was
 accepted since the last reset, six cycles after each such beat was sampled at
-the pins. ``soft_start`` is 1 with the first payload beat of each packet.
+the pins. The beat that would leave in the cycle after the first ``clk`` edge
+of a core reset still leaves, because the tiles' reset lags by one cycle.
+``soft_start`` is 1 with the first payload beat of each packet.
 Between payload beats ``soft_data`` holds its last value, and after a reset it
 is zero. The block never stalls or drops a payload beat, so a payload of N
 beats without gaps leaves in N consecutive cycles: 16 symbols per polarization
@@ -247,7 +249,8 @@ Addresses are word addresses on ``reg_addr``. Fields not listed read 0.
      - STEP
      - RW
      - ``0x00000008``
-     - bits 3 to 0 ``mu``, the LMS step ``2^-mu``
+     - bits 3 to 0 ``mu``, the LMS step ``2^-mu``; steps round toward zero,
+       so at 15 every step is 0 and LMS holds the trained set
    * - 0x03
      - STATUS
      - RO, bit 0 W1C
@@ -289,7 +292,9 @@ When each write takes effect
 
 - LMS_EN acts on the first update after the write.
 - ``mu`` is copied to the LMS engine at each accepted start, so a write during
-  a packet acts from the next packet.
+  a packet acts from the next packet. Each update uses the ``mu`` that the
+  engine holds in its beat's cycle 8, so the last updates of a packet can take
+  the ``mu`` that the next start copies.
 - Preamble words are staged. A write to CTRL with COMMIT set marks them
   pending (STATUS.PENDING). At the next accepted start the correlator takes all
   eight staged words together and PENDING clears. Until then it uses the
@@ -324,6 +329,8 @@ Requests that meet
      - the load wins and the update is dropped
    * - Training load and the broadcast counter at 63
      - the broadcast register takes the trained coefficients
+   * - LMS_EN write and an LMS update
+     - the update follows the old LMS_EN
 
 Scan
 ----

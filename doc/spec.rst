@@ -362,17 +362,22 @@ tap t is updated as
    h_xx[t] -= step(ex * conj(x[t]))      h_xy[t] -= step(ex * conj(y[t]))
    h_yx[t] -= step(ey * conj(x[t]))      h_yy[t] -= step(ey * conj(y[t]))
 
-where ``step(g) = (g * 256) >>> mu`` per component, and each result is clamped
-to -32767 and 32767. ``mu`` is the step size (0 to 15, 8 after reset): at 8 a
-step moves a component by at most 64 codes.
+where ``step(g) = sgn(g) * ((|g| * 256) >> mu)`` per component, and each
+result is clamped to -32767 and 32767. The shift rounds the magnitude toward
+zero, and the step then takes the sign of ``g`` back, which makes
+``step(-g) = -step(g)``. ``mu`` is the step size (0 to 15, 8 after reset): at
+8 a step moves a component by at most 64 codes, and up to 8 the shift drops
+no ones. Above 8 the steps of small gradients round to 0, and at 15 every
+step is 0 (``|g|`` is at most 64), so LMS then holds the trained set.
 
 Each component of ``e * conj(s)`` for a sample ``s = x + jy`` is one of
 ``x + y``, ``x - y`` or their negations. The engine therefore registers the
-error signs and ``step(x + y)`` and ``step(x - y)`` of every sample in one
-cycle, and takes the sign in the next. Because ``step(-g)`` is
-``~step(g) + 1`` when the shift drops no ones of ``g`` and ``~step(g)``
-otherwise, the negated steps need no second shifter, and the error from the
-tiles passes only the position select before its register.
+error signs, and the magnitudes of ``step(x + y)`` and ``step(x - y)`` with
+the signs of ``x + y`` and ``x - y``, for every sample in one cycle, and
+takes the error's sign in the next. A negated gradient has the same step
+magnitude with the other sign, so the negated steps need no second shifter,
+and the error from the tiles passes only the position select before its
+register.
 
 An update is applied only when all of these hold: the beat is a payload beat,
 LMS is enabled (CTRL.LMS_EN), a training load has happened since reset, and
@@ -384,9 +389,10 @@ and an update fall in the same cycle, the load wins.
 Broadcast
 ~~~~~~~~~
 
-A six-bit counter runs from reset. When it reads 63, the broadcast register
-loads the coefficients of the accumulators as they are in that cycle. A
-training load also loads it, and wins when the two fall in the same cycle.
+A six-bit counter, 0 after reset, counts every cycle. When it reads 63, the
+broadcast register loads the coefficients of the accumulators as they are in
+that cycle. A training load also loads it, and wins when the two fall in the
+same cycle.
 ``coef_load`` is 1 in the cycle after each load, and every tile's coefficient
 register takes ``coef_data`` at the end of that cycle.
 
@@ -524,7 +530,10 @@ the pins in cycle j is filtered in cycle ``j + 3``, so the first beat that
 uses the trained set is the one at the pins in cycle 32. The five spare
 cycles allow up to two repeater stages in the broadcast if the layout needs
 them. A new accepted start restarts the correlator, and a correlation that
-completes while the inverter is busy restarts the inverter.
+completes while the inverter is busy restarts the inverter. A start restarts
+only a preamble that is still arriving. A preamble whose fourth beat has been
+accepted completes its correlation. The inverter is busy up to cycle 32, so a
+correlation that completes in the load cycle lets that load happen.
 
 Resets
 ------

@@ -441,7 +441,10 @@ class LmsEngine:
             re_part = err[0] * sample[:, 0] + err[1] * sample[:, 1]
             im_part = err[1] * sample[:, 0] - err[0] * sample[:, 1]
             grads.append(np.stack([re_part, im_part], axis=1))
-        step = (np.stack(grads) * 256) >> q["mu"]
+        # step(g) = sgn(g) * ((|g| * 256) >> mu): the magnitude rounds toward
+        # zero, so step(-g) = -step(g)
+        grad = np.stack(grads)
+        step = np.sign(grad) * ((np.abs(grad) * 256) >> q["mu"])
         return np.clip(q["acc"] - step, -32767, 32767)
 
     def next(self, q, stage_b, tile_err, history, lms_en, accepted_start, bank_mu, train_w, train_tag):

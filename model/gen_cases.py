@@ -1101,9 +1101,9 @@ def fine_packets(rng, case, begin):
     for mu in FINE_STEPS:
         packet = stream.packet(begin, random_channel(rng, payload=FINE_PAYLOAD), FINE_PAYLOAD)
 
-        # End the payload in zero beats, whose steps are exact at every step size. An
-        # exactness flag held over from them is then wrong for most negated steps of the
-        # next packet, which runs above mu = 8.
+        # End the payload in zero beats, whose steps are 0 at every step size. A step
+        # magnitude or sign held over from them is then wrong for most steps of the next
+        # packet, which runs above mu = 8.
         for line in packet.payload_cycles[-2:]:
             stream.beats[line] = 0
 
@@ -1257,9 +1257,9 @@ def check_run(case, result, probe):
         check_sweep(case)
     if case.name == "lms_rail":
         counts = ", ".join(f"{mu}: {probe['inexact'].get(mu, 0)}" for mu in FINE_STEPS)
-        print(f"  negated steps that drop ones, by mu: {counts}")
+        print(f"  negative steps whose shift drops ones, by mu: {counts}")
         if any(probe["inexact"].get(mu, 0) < FINE_MINIMUM for mu in FINE_STEPS):
-            raise RuntimeError(f"lms_rail: fewer than {FINE_MINIMUM} negated steps drop ones at some mu")
+            raise RuntimeError(f"lms_rail: fewer than {FINE_MINIMUM} negative steps drop ones at some mu")
     if case.idle_reset is not None and not probe["held"]:
         raise RuntimeError(f"{case.name}: the reset at cycle {case.idle_reset} finds a beat in flight, "
                            f"or a tile with zero soft output, error signs or coefficients")
@@ -1268,8 +1268,11 @@ def check_run(case, result, probe):
             raise RuntimeError(f"{case.name}: only a core reset may fall in a scan mode window")
 
 
-def negated_inexact(lms, lms_en):
-    """Negated gradient components of the next update whose step drops ones."""
+def negative_inexact(lms, lms_en):
+    """Negative gradient components of the next update whose shift drops ones.
+
+    Only there does rounding the step toward zero differ from flooring it.
+    """
     valid, _, tag = lms["l8"]
     if not (valid and lms_en and lms["trained"] and tag == lms["load_tag"]):
         return 0
@@ -1282,8 +1285,8 @@ def negated_inexact(lms, lms_en):
         difference = sample[:, 0] - sample[:, 1]
         real, imag = (total, difference) if error_i == error_q else (difference, total)
         for gradient, negate in ((real, error_i), (imag, error_q)):
-            if negate:
-                count += int(np.count_nonzero((gradient * 256) & mask))
+            signed = -gradient if negate else gradient
+            count += int(np.count_nonzero((signed < 0) & (((np.abs(signed) * 256) & mask) != 0)))
     return count
 
 
@@ -1293,7 +1296,7 @@ def make_probe(case):
     def probe(cycle, core):
         if case.name == "lms_rail":
             mu = core.q["lms"]["mu"]
-            state["inexact"][mu] = state["inexact"].get(mu, 0) + negated_inexact(core.q["lms"],
+            state["inexact"][mu] = state["inexact"].get(mu, 0) + negative_inexact(core.q["lms"],
                                                                                   core.q["bank"]["lms_en"])
         acc = core.q["lms"]["acc"]
         state["acc_max"] = max(state["acc_max"], int(acc.max()))

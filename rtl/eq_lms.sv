@@ -40,10 +40,10 @@ module eq_lms
   logic                          beat_tag [3:8];
   logic [3:0]                    beat_error;
   logic [3:0]                    beat_sign;
-  logic [SAMPLES-1:0][15:0]      sum_step;
-  logic [SAMPLES-1:0][15:0]      difference_step;
-  logic [SAMPLES-1:0]            sum_exact;
-  logic [SAMPLES-1:0]            difference_exact;
+  logic [SAMPLES-1:0][14:0]      sum_step;
+  logic [SAMPLES-1:0][14:0]      difference_step;
+  logic [SAMPLES-1:0]            sum_negative;
+  logic [SAMPLES-1:0]            difference_negative;
   logic [3:0]                    step_size;
   logic [3:0]                    next_step_size;
 
@@ -76,30 +76,25 @@ module eq_lms
     return 7'(rounded);
   endfunction
 
-  // step of one gradient component
-  function automatic logic signed [15:0] step(input logic signed [7:0] gradient, input logic [3:0] shift);
-    logic signed [15:0] scaled;
-    scaled = {gradient, 8'd0};
-    return scaled >>> shift;
+  // magnitude of the step of one gradient component
+  // The step is sgn(g) * ((|g| * 256) >> mu): the magnitude is shifted, which
+  // rounds it toward zero, and the gradient's sign is put back, so that the
+  // step of -g is the negated step of g. |g| is at most 64.
+  function automatic logic [14:0] step_magnitude(input logic signed [7:0] gradient, input logic [3:0] shift);
+    logic [7:0] magnitude;
+    magnitude = gradient[7] ? 8'(-gradient) : 8'(gradient);
+    return {magnitude[6:0], 8'd0} >> shift;
   endfunction
 
-  // whether a step drops no ones in its shift
-  function automatic logic exact(input logic signed [7:0] gradient, input logic [3:0] shift);
-    logic [15:0] mask;
-    mask = (16'd1 << shift) - 16'd1;
-    return ({gradient, 8'd0} & mask) == 16'd0;
-  endfunction
-
-  // subtract a step or the step of the negated gradient, and clamp
-  // The step of -g is ~step(g) + 1 when the shift drops no ones of g and
-  // ~step(g) otherwise, so both signs take one adder with a carry in.
-  function automatic logic [15:0] descend(input logic signed [15:0] value, input logic [15:0] magnitude,
-                                          input logic magnitude_exact, input logic negate);
+  // subtract a step of the given magnitude and sign, and clamp
+  // A negative step is added, so both signs take one adder with a carry in.
+  function automatic logic [15:0] descend(input logic signed [15:0] value, input logic [14:0] magnitude,
+                                          input logic negative);
     logic signed [15:0] operand;
     logic signed [16:0] carry;
     logic signed [16:0] result;
-    operand = negate ? magnitude : ~magnitude;
-    carry = {16'd0, !negate || !magnitude_exact};
+    operand = negative ? {1'b0, magnitude} : ~{1'b0, magnitude};
+    carry = {16'd0, !negative};
     result = 17'(value) + 17'(operand) + carry;
     if (result > 17'sd32767) begin
       return 16'sd32767;
@@ -153,10 +148,11 @@ module eq_lms
   // error of the rotating position
   assign beat_error = err_sign[beat_position[7]];
 
-  // Register the error and the steps of r + i and r - i of every sample in
-  // cycle 7, so that the error from the tiles passes only the position
-  // select before a register. Every gradient is one of these two sums or its
-  // negation, which cycle 8 takes from the registered error.
+  // Register the error, and the step magnitudes and signs of r + i and r - i
+  // of every sample in cycle 7, so that the error from the tiles passes only
+  // the position select before a register. Every gradient is one of these
+  // two sums or its negation, which cycle 8 takes from the registered error:
+  // the step of a negated sum has the same magnitude and the other sign.
   always_ff @(posedge clk) begin
     if (beat_valid[7]) begin
       beat_sign <= beat_error;
@@ -178,10 +174,10 @@ module eq_lms
 
     always_ff @(posedge clk) begin
       if (beat_valid[7]) begin
-        sum_step[k] <= step(sum, next_step_size);
-        difference_step[k] <= step(difference, next_step_size);
-        sum_exact[k] <= exact(sum, next_step_size);
-        difference_exact[k] <= exact(difference, next_step_size);
+        sum_step[k] <= step_magnitude(sum, next_step_size);
+        difference_step[k] <= step_magnitude(difference, next_step_size);
+        sum_negative[k] <= sum[7];
+        difference_negative[k] <= difference[7];
       end
     end
   end
@@ -222,10 +218,10 @@ module eq_lms
 
       assign updated[N][15:0] = descend(accum[N][15:0],
                                         swap ? difference_step[K] : sum_step[K],
-                                        swap ? difference_exact[K] : sum_exact[K], error_i);
+                                        error_i ^ (swap ? difference_negative[K] : sum_negative[K]));
       assign updated[N][31:16] = descend(accum[N][31:16],
                                          swap ? sum_step[K] : difference_step[K],
-                                         swap ? sum_exact[K] : difference_exact[K], error_q);
+                                         error_q ^ (swap ? sum_negative[K] : difference_negative[K]));
     end
   end
 
