@@ -370,6 +370,13 @@ zero, and the step then takes the sign of ``g`` back, which makes
 no ones. Above 8 the steps of small gradients round to 0, and at 15 every
 step is 0 (``|g|`` is at most 64), so LMS then holds the trained set.
 
+At full scale the loop settles for ``mu`` of 7 and above. On a clean unit
+channel over 20,000 payload beats the model leaves about 1e-4 of the
+decisions wrong at 8 (0.9e-4 to 1.4e-4 over five seeds), about 2.5e-2 at 7,
+and 70% or more at 6 and below. From 9 to 13 no decision of such a run is
+wrong, and at 14 and 15 the steps are 0 there, so the taps keep the trained
+set.
+
 Each component of ``e * conj(s)`` for a sample ``s = x + jy`` is one of
 ``x + y``, ``x - y`` or their negations. The engine therefore registers the
 error signs, and the magnitudes of ``step(x + y)`` and ``step(x - y)`` with

@@ -204,6 +204,31 @@ def test_tap_on_rail():
     assert np.all(updated[..., 0] == 32767) and np.all(updated[..., 1] == 32760)
 
 
+# small steps
+
+def clean_channel_run(mu, payload=20000):
+    stream = Stream(300 + 4 + 40 + payload + 10, np.random.default_rng(19))
+    stream.packet(300, Channel(gain=0.6, rotation=0.4, phase=0.3, noise=0.0), payload, gap=40)
+    end = {}
+    result = run(stream, events=[gc.Event(5, gc.WRITE, em.ADDR_STEP, mu)],
+                 probe=lambda n, core: end.__setitem__("acc", core.q["lms"]["acc"]))
+    errors, symbols = gc.symbol_errors(stream, result)
+    assert symbols == 64 * payload, (mu, symbols)
+    return errors / symbols, int(end["acc"].sum())
+
+
+def test_small_steps_hold_clean_channel():
+    # A step that rounds toward minus infinity turns every small negative gradient into -1,
+    # so the accumulators drift off the trained set on a clean channel.
+    wrong = {}
+    for mu in range(9, 16):
+        rate, total = clean_channel_run(mu)
+        print(f"  mu {mu}: fraction wrong {rate:.6f}, accumulator sum {total}")
+        if rate:
+            wrong[mu] = rate
+    assert not wrong, wrong
+
+
 # throughput
 
 def test_symbols_per_cycle():
