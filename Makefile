@@ -19,7 +19,7 @@ TOP_RESULTS = build/orfs/mothwort_eq/results/asap7/mothwort_eq/base
   signoff-tile signoff-top signoff-drive eco-drive scan-shift scan-shift-tile scan-shift-top \
   four-state four-state-rtl four-state-gates power flat-timing figures output-drive \
   output-drive-1.0 pictures proofs clean eco-power-tile views-power eco-power-top \
-  signoff-power-tile signoff-power-top power-breakdown flat-timing-1.1 clock-compare
+  signoff-power-tile signoff-power-top power-breakdown flat-timing-1.2 clock-compare
 
 all: ci
 
@@ -190,18 +190,20 @@ signoff-power-tile: eco-power-tile
 signoff-power-top: eco-power-top signoff-power-tile
 	$(call once,$(POWER_TOP_RESULTS)/6_final.odb $(POWER_TOP_RESULTS)/6_final.gds $(STAMPS)/signoff-power-tile,signoff run signoff/mothwort_eq_power.toml --out build/signoff/mothwort_eq_power -j $(JOBS))
 
-# The design's own checks run on the release 1.2 databases
-RELEASE_TILE = $(POWER_TILE_RESULTS)
-RELEASE_TOP = $(POWER_TOP_RESULTS)
+# The design's own checks run on the released databases: the tile, and the
+# top with its output drive ECO
+RELEASE_TILE = $(TILE_RESULTS)
+RELEASE_TOP = $(ECO_RESULTS)
+RELEASE_VIEWS = build/views
 release_tile = FLAT_TILE_ODB=$(RELEASE_TILE)/6_final.odb FLAT_TILE_NETLIST=$(RELEASE_TILE)/6_final.v
 
 # Scan chains shifted on the final netlists, the tile's beside the top's flow
 scan-shift: scan-shift-tile scan-shift-top
 
-scan-shift-tile: eco-power-tile
+scan-shift-tile: tile-final
 	$(call once,$(RELEASE_TILE)/6_final.v,SCAN_THREADS=$(JOBS) SCAN_TILE_NETLIST=$(RELEASE_TILE)/6_final.v scripts/scan_shift.sh tile)
 
-scan-shift-top: eco-power-top
+scan-shift-top: eco-drive
 	$(call once,$(RELEASE_TOP)/6_final.v $(RELEASE_TILE)/6_final.v,SCAN_THREADS=$(JOBS) SCAN_TILE_NETLIST=$(RELEASE_TILE)/6_final.v SCAN_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/scan_shift.sh top)
 
 # No control output unknown after reset, on the RTL and the final netlists
@@ -210,11 +212,11 @@ four-state: four-state-rtl four-state-gates
 four-state-rtl:
 	scripts/four_state.sh rtl
 
-four-state-gates: eco-power-top
+four-state-gates: eco-drive
 	$(call once,$(RELEASE_TOP)/6_final.v $(RELEASE_TILE)/6_final.v,FOUR_STATE_TILE_NETLIST=$(RELEASE_TILE)/6_final.v FOUR_STATE_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/four_state.sh gates)
 
 # Workload power of both levels at TT, and its ratios
-power: eco-power-top
+power: eco-drive
 	$(call once,$(RELEASE_TOP)/6_final.odb $(RELEASE_TILE)/6_final.odb,POWER_THREADS=$(JOBS) POWER_TILE_NETLIST=$(RELEASE_TILE)/6_final.v POWER_TILE_ODB=$(RELEASE_TILE)/6_final.odb POWER_TOP_NETLIST=$(RELEASE_TOP)/6_final.v POWER_TOP_ODB=$(RELEASE_TOP)/6_final.odb scripts/power_workloads.sh)
 
 # Power of the full-load workload by level, unit and class
@@ -224,30 +226,30 @@ power-breakdown: power
 
 # Flat timing across the hierarchy, and the SLVT share, utilization and port
 # skew of both levels
-flat-timing: eco-power-top
+flat-timing: eco-drive
 	$(call once,$(RELEASE_TOP)/6_final.odb $(RELEASE_TILE)/6_final.odb,$(release_tile) FLAT_TOP_ODB=$(RELEASE_TOP)/6_final.odb FLAT_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/flat_timing.sh)
 
-# Flat timing of release 1.1, and the clock of release 1.2 against it: the
-# capacitance of every clock net of both levels and the flat clock arrival
-# at each port register, which may move by 2 ps at most
-flat-timing-1.1: eco-drive
-	$(call once,$(ECO_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb,FLAT_OUT=build/flat_1.1 FLAT_TOP_ODB=$(ECO_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v scripts/flat_timing.sh)
+# Flat timing of the release 1.2 databases, and their clock against the
+# released ones: the capacitance of every clock net of both levels and the
+# flat clock arrival at each port register, which may move by 2 ps at most
+flat-timing-1.2: eco-power-top
+	$(call once,$(POWER_TOP_RESULTS)/6_final.odb $(POWER_TILE_RESULTS)/6_final.odb,FLAT_OUT=build/flat_1.2 FLAT_TILE_ODB=$(POWER_TILE_RESULTS)/6_final.odb FLAT_TILE_NETLIST=$(POWER_TILE_RESULTS)/6_final.v FLAT_TOP_ODB=$(POWER_TOP_RESULTS)/6_final.odb FLAT_TOP_NETLIST=$(POWER_TOP_RESULTS)/6_final.v scripts/flat_timing.sh)
 
-clock-compare: flat-timing flat-timing-1.1
+clock-compare: flat-timing flat-timing-1.2
 	python3 scripts/clock_compare.py \
-	  --def $(ECO_RESULTS)/6_final.def $(RELEASE_TOP)/6_final.def \
-	  --spef build/flat_1.1/mothwort_eq.spef build/flat/mothwort_eq.spef \
-	  --def $(TILE_RESULTS)/6_final.def $(RELEASE_TILE)/6_final.def \
-	  --spef build/flat_1.1/eq_tile.spef build/flat/eq_tile.spef \
-	  --skew build/flat_1.1/port_skew_SS.txt build/flat/port_skew_SS.txt | tee build/clock_compare.txt
+	  --def $(RELEASE_TOP)/6_final.def $(POWER_TOP_RESULTS)/6_final.def \
+	  --spef build/flat/mothwort_eq.spef build/flat_1.2/mothwort_eq.spef \
+	  --def $(RELEASE_TILE)/6_final.def $(POWER_TILE_RESULTS)/6_final.def \
+	  --spef build/flat/eq_tile.spef build/flat_1.2/eq_tile.spef \
+	  --skew build/flat/port_skew_SS.txt build/flat_1.2/port_skew_SS.txt | tee build/clock_compare.txt
 
-figures: eco-power-top
+figures: eco-drive
 	$(call once,$(RELEASE_TOP)/6_final.odb $(RELEASE_TILE)/6_final.odb,$(release_tile) FIGURES_TILE_ODB=$(RELEASE_TILE)/6_final.odb FIGURES_TOP_ODB=$(RELEASE_TOP)/6_final.odb FLAT_TOP_NETLIST=$(RELEASE_TOP)/6_final.v scripts/design_figures.sh)
 
-# Transition, slew and budgets at the top's output pins, on the 1.2 database
-# and, for the comparison, on the 1.0 database
-output-drive: eco-power-top
-	$(call once,$(RELEASE_TOP)/6_final.odb,DRIVE_ODB=$(RELEASE_TOP)/6_final.odb DRIVE_VIEWS=$(POWER_TILE_VIEWS) DRIVE_OUT=build/output_drive DRIVE_PARALLEL=3 DRIVE_THREADS=3 scripts/output_drive.sh)
+# Transition, slew and budgets at the top's output pins, on the released
+# database and, for the comparison, on the top before its output drive ECO
+output-drive: eco-drive
+	$(call once,$(RELEASE_TOP)/6_final.odb,DRIVE_ODB=$(RELEASE_TOP)/6_final.odb DRIVE_VIEWS=$(RELEASE_VIEWS) DRIVE_OUT=build/output_drive DRIVE_PARALLEL=3 DRIVE_THREADS=3 scripts/output_drive.sh)
 
 output-drive-1.0: top-final
 	DRIVE_ODB=$(TOP_RESULTS)/6_final.odb DRIVE_OUT=build/output_drive_1.0 DRIVE_PARALLEL=3 DRIVE_THREADS=3 \
@@ -255,17 +257,16 @@ output-drive-1.0: top-final
 	test -s build/output_drive_1.0/output_drive.csv
 
 # Picture of the routed top for the run records, its own wires over the tiles
-pictures: eco-power-top
+pictures: eco-drive
 	$(PYTHON_EXE) scripts/layout_picture.py $(RELEASE_TOP)/6_final.gds runs/mothwort_eq_routed.png --depth 1
 
-# Every level from a clean checkout to GDS, the 1.1 and 1.2 ECOs, sign-off of
-# release 1.2 at both levels and the design's own checks on its databases.
-# The sign-offs of releases 1.0 and 1.1 (signoff-tile, signoff-top and
-# signoff-drive) stay targets of their own. Run it with -k to see every
-# failure in one pass, and with -j 4 so that independent steps run side by
-# side.
-signoff: signoff-power-tile signoff-power-top scan-shift four-state power flat-timing clock-compare figures \
-  output-drive
+# Every level from a clean checkout to GDS, the output drive ECO, sign-off
+# of the tile, the top and the top with its ECO, and the design's own checks
+# on the released databases. The release 1.2 power ECO and its checks
+# (signoff-power-tile, signoff-power-top, clock-compare) stay targets of
+# their own. Run it with -k to see every failure in one pass, and with -j 4
+# so that independent steps run side by side.
+signoff: signoff-tile signoff-top signoff-drive scan-shift four-state power flat-timing figures output-drive
 
 clean:
 	rm -rf build/orfs build/eco_drive build/eco_power_tile build/eco_power_top build/signoff build/stamps \
@@ -274,8 +275,8 @@ clean:
 # Views for chip integration from the routed databases, then their read-back
 # Build the routed levels and the tile's views first. HANDOFF_TOP_RESULTS,
 # HANDOFF_TILE_RESULTS and HANDOFF_TILE_VIEWS name the folders that the views
-# are made from, those of release 1.2 by default.
-HANDOFF_TILE_VIEWS ?= $(POWER_TILE_VIEWS)
+# are made from, the released ones by default.
+HANDOFF_TILE_VIEWS ?= $(RELEASE_VIEWS)
 HANDOFF_TILE_RESULTS ?= $(RELEASE_TILE)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK_DIR ?= build/handoff_check

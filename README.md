@@ -21,76 +21,55 @@ of versions 1.0 and 1.1 in [doc/release-1.0.rst](doc/release-1.0.rst) and
 
 ## Status
 
-Release 1.2 (power recovery; the specification, Power recovery) is in
-progress and not released. The 1.2 tile passes its own sign-off, but its
-views move the tile's port timing by more than the 1 ps that the top's
-budgets allow, so the tile will be built again. Done so far:
+The LMS engine's step is mended in the RTL, the model and the
+specification (commit b9c1973): `step(g) = sgn(g) * ((|g| * 256) >> mu)`,
+whose magnitude rounds toward zero, so that a small step no longer drifts
+the accumulators off a clean channel above `mu` = 8. The change is in the
+top (`u_lms`); the tile is untouched. It makes release 1.1.1, which is
+built and not yet signed off:
 
-- The power breakdown of release 1.1 at full load, by level, unit, class
-  and master (runs/power_breakdown_W.rst, `scripts/power_breakdown.sh`):
-  the tiles draw 181.0 of 212.7 mW, their XNOR2x2 cells 34.1 mW; the top's
-  31.7 mW lie mostly in the sample bus wires and the clock.
-- The tile's ECO routes to the end (run X, runs/eq_tile_power_X.rst). Its
-  ninth attempt (commit 2f9b47d) resized 6,208 of the tile's 24,236 cells
-  in place, routed their 12,850 nets with every other wire held and one
-  track kept free beside clock wires until the router's checker read no
-  marker (six rounds), and swapped 6 cells of the paths left under 13 ps
-  to SLVT (`eco/power_setup.tcl`). Cells on port path nets and on nets
-  beside clock wires keep their masters, since routing those nets again
-  had moved the clock path by 2.5 ps and the port arcs by 10.7 ps in
-  attempt 8.
-- `signoff run signoff/eq_tile_power.toml --record` on that tile: SIGNOFF
-  PASS, 28 checks. Power 10.177 mW against the 1.0 tile's 11.047 mW
-  (-7.9%), setup +17.5 ps at SS, hold +9.2 ps; logic, pins, pin order,
-  outline, clock tree and placement unchanged. Its rows in
+- The model's self-check runs a clean channel at every `mu` from 9 to 15
+  with 20,000 payload beats and finds no wrong decision; with the old
+  floor it failed at `mu` 12 to 15 (up to 37% of the decisions wrong).
+  `lms_rail` and `reset_both` have new expected data and unchanged
+  stimulus; on the RTL before the change the bench fails both of them.
+- `signoff run signoff/mothwort_eq.toml --only
+  lock,design,bench,mutants,coverage` passes on the mended RTL (16 bench
+  items; the one surviving mutant is the inverter's, proved equivalent).
+- The top is being built again from the mended RTL (run Y: `make
+  top-final`, then the output drive ECO, `make eco-drive`), on the tile of
+  every release rebuilt with the Makefile's thread count. Release 1.1's
+  layout (run W) is of the RTL before the change, so it keeps the floor
+  step.
+
+Open for 1.1.1: run Y to its final database and the output drive ECO,
+`signoff run` on the top and on the top with its ECO (`--record`, then
+`--release`), the design's own checks and `make handoff` on run Y, the
+release note, and the targets table below.
+
+Release 1.2 (power recovery; the specification, Power recovery) is not
+released, and its work has stopped. Its scripts stay in the tree outside
+`make signoff` and CI (`make eco-power-tile`, `views-power`,
+`eco-power-top`, `signoff-power-tile`, `signoff-power-top`,
+`clock-compare`), and ran with the files of commit 2f9b47d (attempt 9)
+and 75f6c37 (port path nets guarded, not routed). What they gave on the
+1.1 databases (runs/eq_tile_power_X.rst, runs/power_breakdown_W.rst):
+
+- The tile's ECO resized 6,208 of 24,236 cells in place and routed their
+  12,850 nets with every other wire held (attempt 9). Its sign-off
+  (`signoff/eq_tile_power.toml --record` and `--release`) passed: power
+  10.177 mW against 11.047 mW, setup +17.5 ps, hold +9.2 ps; its rows in
   runs/signoff.csv are that run's.
-- Its views keep the clock tree path within 0.11 ps of the 1.0 views, but
-  the port arcs move by up to 4.2 ps at SS (`win_data[108]` setup,
-  `win_data[9]` hold -3.8 ps, clock to `err_sign[1]` +2.6 ps), against
-  1 ps. This is listed in `signoff/pending`. The procedure now keeps new
-  wires off the tracks beside the 1,349 port path nets as beside the clock
-  and never lays such a net again (commit 75f6c37, the same 6,208 cells);
-  that build has not been routed yet. Keeping the nets beside the port
-  path nets as routed too, as for the clock, would leave only 3,963
-  candidates, an estimated 8 mW of the 10.7 mW that the 202.0 mW target
-  needs, so the 1 ps and the power target may not both be met by resizing
-  alone (runs/eq_tile_power_X.rst).
-- With that tile in the 1.2 top (the top's own cells and wires as in
-  1.1), `make power`'s script gives 198.775 mW at full load at TT against
-  1.1's 212.716 mW (-6.55%, target at most 202.0 mW), the tiles 167.06 mW
-  against 181.00 mW; idle 4.62% and partial load 28.31%. Flat timing reads
-  setup +13.5 ps at SS, hold +10.9 ps at SS and +3.0 ps at FF, port skew
-  -22.0 ps, and the clock comparison moves no port register's clock by
-  more than 0.1 ps against 1.1 (limit 2 ps), no top clock net at all
-  (runs/eq_tile_power_X.rst).
-- The other own checks on these 1.2 databases all pass: output drive
-  (worst 75.9 ps at SS with 10 fF, none of 556 outputs over 100 ps), scan
-  shift of the tile's chain and the top's 9 chains, four-state after reset
-  on the gates, figures (SLVT share 1.31%, 5,864 of 448,716 cells), and
-  `make handoff` with its read-back (Hand-off check PASS). They were run
-  with the scripts of commit 4cc8bc1 through the Makefile's commands, not
-  through `make signoff`, and are recorded in no run record yet.
-- `signoff run signoff/mothwort_eq_power.toml --record` on the 1.2 top with
-  that tile: SIGNOFF FAIL, 28 checks passed, `frozen` and `goals` failed.
-  The top's ECO changes no top cell, so its database is the 1.1 database
-  byte for byte, and sign-off stops a frozen comparison of a layout with
-  itself; the goals on cells added and moved then have no figure. Every
-  other goal holds: power 194.36 mW (1.1: 208.3 mW, goal at most
-  197.885 mW), setup +13.5 ps, hold +2.968 ps, and levels, DRC, LVS and
-  routing pass with the 1.2 tile. Both items are in `signoff/pending`, and
-  the run's rows were not kept.
-- The released configurations still pass on their own databases after
-  the split of their common settings: the 1.0 tile (28 checks), the 1.0
-  top (30) and the 1.1 top (31), with the lock.
-- Release 1.1's clock shift is traced (the ECO's routing read the trunk
-  without its nondefault rule), and its 30 checker markers are explained
-  (runs/mothwort_eq_drive_W.rst).
+- Its views moved the tile's port arcs by up to 4.2 ps at SS against the
+  1 ps that the top's budgets allow (`signoff/pending`, `tile_views`).
+  Keeping the nets beside the port path nets as routed would leave an
+  estimated 8 mW of the 10.7 mW that the 202.0 mW target needs.
+- With that tile, `make power`'s script gave 198.775 mW at full load
+  against 1.1's 212.716 mW, and the own checks passed with the scripts of
+  commit 4cc8bc1. The 1.2 top's sign-off failed only `frozen` and `goals`,
+  since its database was the 1.1 database byte for byte
+  (`signoff/pending`).
 
-Open: the 1.2 tile that keeps its port timing (attempt 10), a form of the
-1.2 top's frozen check for a top database that does not change, the 1.2
-sign-offs with `--release`, the own checks and hand-off again on the
-final 1.2 databases, the release note and the clean `make signoff` of the
-release commit.
 Release 1.1 is signed off: the 1.0 database through the output drive ECO
 (run W, runs/mothwort_eq_drive_W.rst). Release 1.0 stays signed off at both
 levels; its top is run T (run Q's database through the output slew ECO),
@@ -160,8 +139,9 @@ commits leave unchanged but for the emptied pending list, read by the
 the checks were run with).
 
 **RTL freeze** is declared at commit 18f25c0. The RTL has changed since only
-at the top, for the sign-off report lines quoted in commit d94139b (tile
-chains wired in the top's RTL, `scan_out` held at 0 outside test mode). The
+at the top: for the sign-off report lines quoted in commit d94139b (tile
+chains wired in the top's RTL, `scan_out` held at 0 outside test mode), and
+for the LMS step in commit b9c1973 (release 1.1.1). The
 outline that 58% tile utilization gives (the specification, Floorplan) is a
 bounding box of 602.64 by 301.32 um less its upper-right quarter, an L of
 136,190 um2.
@@ -223,12 +203,9 @@ proof that the inverter's surviving mutant is equivalent (`make proofs`,
 record in runs/inverter_shift.rst).
 
 `make -k -j 4 signoff JOBS=4` rebuilds both levels from a clean checkout to
-GDS, applies the 1.1 ECO to a copy of the 1.0 top, the 1.2 power ECO to a
-copy of the tile and then to a copy of the 1.1 top with the 1.2 tile, runs
-`signoff` on the 1.2 tile and top, and then the design's own checks on the
-1.2 databases. The sign-offs of releases 1.0 and 1.1 stay targets of their
-own (`make signoff-tile signoff-top signoff-drive`). Until the 1.2 tile's
-ECO has routed to the end (above), `make signoff` stops there. Started
+GDS, applies the output drive ECO to a copy of the top, runs `signoff` on
+the tile, the top and the top with its ECO, and then the design's own
+checks on the tile and the top with its ECO. Started
 again on the same build folder after a cut, it
 continues from the last saved stage: the tile's views are written again only
 for a newer routed tile, each closing stage starts again from its saved
@@ -248,7 +225,7 @@ top 8 to global routing and 12 from detailed routing, the ECO 8), so that a
 rebuild repeats its result.
 
 `make handoff` builds the views that chip integration receives into
-`build/handoff` from the routed databases (those of 1.2 unless
+`build/handoff` from the released routed databases (unless
 `HANDOFF_TOP_RESULTS`, `HANDOFF_TILE_RESULTS` and `HANDOFF_TILE_VIEWS` name
 others), and reads them back (about 40
 minutes at `HANDOFF_THREADS=6`).
@@ -260,11 +237,11 @@ minutes at `HANDOFF_THREADS=6`).
 | `make top-final` | the top to GDS on the routed tile's views, then its closing stages once (`eco-all`: setup ECO, port and clock ECO with routing, setup ECO, hold ECO, output slew ECO) |
 | `make eco-drive` | release 1.1: a buffer by every output pin on a copy of the 1.0 database, in `build/eco_drive` |
 | `make eco-power-tile`, `make views-power`, `make eco-power-top` | release 1.2: the power ECO on a copy of the tile in `build/eco_power_tile`, its views in `build/views_power`, and the 1.2 top in `build/eco_power_top` |
-| `make signoff-tile`, `make signoff-top`, `make signoff-drive` | `signoff run` on the 1.0 tile, the 1.0 top or the 1.1 top |
+| `make signoff-tile`, `make signoff-top`, `make signoff-drive` | `signoff run` on the tile, the top, or the top with its output drive ECO |
 | `make signoff-power-tile`, `make signoff-power-top` | `signoff run` on the 1.2 tile and top |
-| `make power-breakdown`, `make clock-compare` | full-load power by level, unit, class and master; clock nets and flat clock arrivals of 1.2 against 1.1 |
-| `make output-drive`, `make output-drive-1.0` | transition at every output pin with 10 fF and the budget loads at SS, TT and FF, slew inside the output paths, output setup and hold, on 1.2 or 1.0 |
-| `make scan-shift` | shifts a pattern through every scan chain of the final netlists (those of 1.2) |
+| `make power-breakdown`, `make clock-compare` | full-load power by level, unit, class and master; clock nets and flat clock arrivals of 1.2 against the released databases |
+| `make output-drive`, `make output-drive-1.0` | transition at every output pin with 10 fF and the budget loads at SS, TT and FF, slew inside the output paths, output setup and hold, with or without the output drive ECO |
+| `make scan-shift` | shifts a pattern through every scan chain of the final netlists |
 | `make four-state` | four-state run after reset, on the RTL and the final netlists |
 | `make power` | the three power workloads at TT on the extracted final netlists |
 | `make flat-timing`, `make figures` | flat timing across the hierarchy; SLVT share, utilization and port skew |
