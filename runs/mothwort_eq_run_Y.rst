@@ -1,0 +1,97 @@
+Top from the mended LMS step (run Y)
+====================================
+
+Run Y builds the top again from the RTL of commit b9c1973, in which the LMS
+engine's step is odd in the gradient (the specification, LMS engine). The
+tile's RTL is unchanged, and the tile was rebuilt first with the
+Makefile's thread count on an empty build folder on this machine (15 cores,
+47 GB):
+
+::
+
+    make views                      # tile to GDS and its views
+    make -k -j 2 top-final signoff-tile JOBS=4
+    make eco-drive
+
+The tile's sign-off (``signoff run signoff/eq_tile.toml -j 4``) read SIGNOFF
+PASS, 28 checks, with every recorded figure within the record: setup
++40.6 ps, hold +9.81 ps, power 11.048 mW, 23,938 synthesized cells. Its
+detailed routing took 1 h 10 min beside the continuous integration run
+(run U: 40 min). The tile's scan shift and the four-state run on the RTL
+pass on it (``make scan-shift-tile four-state-rtl``).
+
+Synthesis
+---------
+
+The mended step needs the magnitude of each gradient sum before the shift,
+and the engine's synthesized top grows by 353 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run U (release 1.0 RTL)
+     - Run Y
+   * - Synthesized top, flat
+     - 45,084
+     - 45,437
+
+Stage times
+-----------
+
+The top started at 18:25. Times are read from the flow's logs; the stages
+from global routing on had not ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run Q
+     - Run Y
+   * - Synthesis
+     - 2 min 21 s
+     - 3 min 58 s
+   * - Floorplan and grid
+     - 1 min 7 s
+     - 2 min 12 s
+   * - Placement
+     - 7 min 27 s
+     - 13 min 31 s
+   * - Clock tree and repair
+     - 38 min 4 s
+     - 54 min 29 s
+   * - Global routing and repair
+     - 48 min 39 s
+     - 2 h 18 min to the end of its repair
+
+Slack through global routing
+----------------------------
+
+::
+
+  After the tree, before repair (placement parasitics):  setup -71.8 ps
+  After the tree and its repair:                         setup +5.5 ps, hold +4.9 ps
+  After global routing and its repair:                   setup -45.7 ps, no overflow
+
+The tree's setup repair met 746 endpoints in 38 minutes (2,477 cells
+resized, 76 buffers) and its hold repair put in 1,135 buffers for 986
+endpoints (run Q: 758 misses, 1,263 hold buffers). After global routing the
+slew repair put 942 buffers on 681 nets, and the setup repair took 95
+minutes on 610 endpoints (320 buffers, 2,778 cells resized) without
+moving the worst endpoint, ``u_tile_14/scan_in`` at -47.8 ps, the input of
+chain 7 from ``scan_in[7]``, which the flow times with ``scan_en`` free.
+Run Q read -17.6 ps at this point and +13.5 ps after extraction and its
+closing stages. Global routing had no overflow (22.2% of the resources
+used, 1,278,364 um of wire).
+
+Not yet run or read: detailed routing, the final report, the closing
+stages, the output drive ECO, and the top's sign-off. Whether the scan
+input path is timed by sign-off's functional mode, where ``scan_en`` is
+held at 0, has not been checked.
+
+A dry run of ``make signoff`` (``make -n``) before this run executed the
+closing stages' loop of ``eco-all``, whose recipe calls make and so runs
+under ``-n`` too. It created an empty ``closing`` folder in the top's
+results, and the first start of ``make top-final`` then skipped the flow
+and failed in the first closing stage for want of ``6_1_fill.odb``. The
+folder was removed and the top started again.

@@ -38,9 +38,13 @@ built and not yet signed off:
   items; the one surviving mutant is the inverter's, proved equivalent).
 - The top is being built again from the mended RTL (run Y: `make
   top-final`, then the output drive ECO, `make eco-drive`), on the tile of
-  every release rebuilt with the Makefile's thread count. Release 1.1's
-  layout (run W) is of the RTL before the change, so it keeps the floor
-  step.
+  every release rebuilt with the Makefile's thread count, whose sign-off
+  reads SIGNOFF PASS with 28 checks and every figure within the record.
+  The synthesized top has 45,437 cells (run U: 45,084). At the last
+  reading the top had passed global routing with no overflow and -45.7 ps
+  of setup on the global routes, against run Q's -17.6 ps
+  (runs/mothwort_eq_run_Y.rst). Release 1.1's layout (run W) is of the
+  RTL before the change, so it keeps the floor step.
 
 Open for 1.1.1: run Y to its final database and the output drive ECO,
 `signoff run` on the top and on the top with its ECO (`--record`, then
