@@ -84,6 +84,21 @@ Run Q read -17.6 ps at this point and +13.5 ps after extraction and its
 closing stages. Global routing had no overflow (22.2% of the resources
 used, 1,278,364 um of wire).
 
+The tree's database timed in the functional mode as sign-off reads it
+(``make -f flow/mothwort_eq.mk report-stage TOP_REPORT_SOURCE=4_cts``,
+placement parasitics, ``scan_en`` held at 0) gives +5.5 ps of setup at SS
+and +4.9 ps of hold at FF. The worst setup paths run from the LMS engine's
+registered error signs (``u_lms.beat_sign[2]``, 22 to 25 levels) to its
+accumulators, and from ``u_regbank.take`` to the correlator's sums. The
+scan input of chain 7 is not among the 20 worst there.
+
+::
+
+    SS setup wns 5.5 tns 0.0 hold wns 12.8
+    FF setup wns 174.7 tns 0.0 hold wns 4.9
+    max   5.5   21  u_regbank.take$_SDFF_PN0_/QN      u_correlator.sum_q[1][5]$_DFFE_PP_/D
+    max   5.7   25  u_lms.beat_sign[2]$_DFFE_PP_/QN   u_lms.accum[436]$_SDFFCE_PP0P_/D
+
 Not yet run or read: detailed routing, the final report, the closing
 stages, the output drive ECO, and the top's sign-off. Whether the scan
 input path is timed by sign-off's functional mode, where ``scan_en`` is

@@ -26,7 +26,7 @@ specification (commit b9c1973): `step(g) = sgn(g) * ((|g| * 256) >> mu)`,
 whose magnitude rounds toward zero, so that a small step no longer drifts
 the accumulators off a clean channel above `mu` = 8. The change is in the
 top (`u_lms`); the tile is untouched. It makes release 1.1.1, which is
-built and not yet signed off:
+being built and is not signed off:
 
 - The model's self-check runs a clean channel at every `mu` from 9 to 15
   with 20,000 payload beats and finds no wrong decision; with the old
