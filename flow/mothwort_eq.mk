@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish report early clean-top eco eco-ports eco-hold eco-outputs eco-all eco-drive
+.PHONY: synth floorplan place cts grt route finish report early clean-top port-path-trial eco eco-ports eco-hold eco-outputs eco-all eco-drive
 
 synth floorplan place cts grt route finish:
 	$(TOP_MAKE) $@
@@ -35,6 +35,14 @@ report-stage:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_report.tcl \
 	  TOP_REPORT_SOURCE=$(TOP_REPORT_SOURCE) RUN_LOG_NAME_STEM=report_$(TOP_REPORT_SOURCE)
 
+# Trial of the port path repeaters on the global routing database, on
+# placement estimates, written nowhere
+TOP_PORT_PATH_SPACING ?= 80
+port-path-trial:
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_port_paths_trial.tcl \
+	  TOP_PORT_PATH_SPACING=$(TOP_PORT_PATH_SPACING) \
+	  RUN_LOG_NAME_STEM=port_path_trial_$(TOP_PORT_PATH_SPACING)
+
 # Swap the cells of paths under the setup margin at SS to SLVT on the filled
 # database, then make the final report and the GDS again
 TOP_ECO_SETUP_MARGIN ?= 10
@@ -52,12 +60,17 @@ TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_TILE_HOLD_MARGIN ?= 15
 TOP_ECO_CLOCK_REACH ?= 50
 TOP_ECO_CLOCK_BALANCE ?= 1
+# Port paths to tiles under this setup margin get their repeaters laid again,
+# one BUFx16f every TOP_ECO_PORT_PATH_SPACING um (top_port_paths.tcl)
+TOP_ECO_PORT_PATH_MARGIN ?= 10
+TOP_ECO_PORT_PATH_SPACING ?= 80
 eco-ports:
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_ports.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_ports TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_CLOCK_BALANCE=$(TOP_ECO_CLOCK_BALANCE) \
 	  TOP_ECO_TILE_HOLD_MARGIN=$(TOP_ECO_TILE_HOLD_MARGIN) TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN) \
 	  TOP_ECO_CLOCK_REACH=$(TOP_ECO_CLOCK_REACH) \
+	  TOP_ECO_PORT_PATH_MARGIN=$(TOP_ECO_PORT_PATH_MARGIN) TOP_ECO_PORT_PATH_SPACING=$(TOP_ECO_PORT_PATH_SPACING) \
 	  $(if $(TOP_ECO_REROUTE_NETS),TOP_ECO_REROUTE_NETS="$(TOP_ECO_REROUTE_NETS)")
 	$(TOP_MAKE) do-6_report $(stage_gds)
 

@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/top_eco_clock.tcl
+source $::env(FLOW_SCRIPTS)/top_port_paths.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,6 +30,10 @@ set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 puts "Before the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Find the strings of repeaters from an input port to a tile pin that keep
+# less than TOP_ECO_PORT_PATH_MARGIN of setup, on the extracted wires
+set port_paths [port_paths_find $::env(TOP_ECO_PORT_PATH_MARGIN)]
 
 # Choose the delay stages of the trunk balance before routing is opened, since
 # the trial stages are taken out again
@@ -241,6 +246,10 @@ foreach item $tile_pins {
   }
 }
 
+# Lay the repeaters of those port paths again, evenly along a shortest way
+# through the rows
+set port_path_buffers [port_paths_rebuffer $port_paths BUFx16f_ASAP7_75t_SL $::env(TOP_ECO_PORT_PATH_SPACING)]
+
 # Legalize the new cells only
 set added {}
 set moved {}
@@ -301,6 +310,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_ports_drc.rpt -verbose 1
 # the fill placed before, and stopped on the clk net the same way (DRT-0206)
 filler_placement $::env(FILL_CELLS)
 global_connect
-puts "After the ECO: $stages trunk delay stages, $count port buffers, $delayed hold buffers, $split clock buffers"
+puts "After the ECO: $stages trunk delay stages, $count port buffers, $delayed hold buffers, $split clock buffers, $port_path_buffers port path repeaters"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
