@@ -19,8 +19,20 @@ stage_6_final = finish
 
 .PHONY: synth floorplan place cts grt route finish report views early clean
 
-synth floorplan place cts grt route finish:
+synth floorplan place cts grt route:
 	$(ORFS) $@
+
+# The flow merges the GDS again on every call, since the merge depends on a
+# phony check, and a new GDS of the same layout would make the tile's sign-off
+# and every check that names it start again: merge only a GDS that is missing
+# or older than the final DEF
+finish:
+	$(ORFS) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.sdc
+	if [ -f $(TILE_RESULTS)/6_final.gds ] && [ $(TILE_RESULTS)/6_final.gds -nt $(TILE_RESULTS)/6_final.def ]; then \
+	  echo "finish: the tile's GDS is newer than its final DEF"; \
+	else \
+	  $(ORFS) finish; \
+	fi
 
 # Print slack, clock arrivals, utilization and cell counts of one stage
 TILE_REPORT_SOURCE ?= 3_place
