@@ -99,10 +99,88 @@ scan input of chain 7 is not among the 20 worst there.
     max   5.5   21  u_regbank.take$_SDFF_PN0_/QN      u_correlator.sum_q[1][5]$_DFFE_PP_/D
     max   5.7   25  u_lms.beat_sign[2]$_DFFE_PP_/QN   u_lms.accum[436]$_SDFFCE_PP0P_/D
 
-Not yet run or read: detailed routing, the final report, the closing
-stages, the output drive ECO, and the top's sign-off. Whether the scan
-input path is timed by sign-off's functional mode, where ``scan_en`` is
-held at 0, has not been checked.
+Detailed routing
+----------------
+
+The first start of detailed routing was cut off with the machine's session
+at 70% of its first pass. ``make top-final`` started again on the same
+build folder went on from the global routing database; the same pass gave
+the same violation counts as the first start at each tenth. On 12 threads
+the router took 2 h 26 min (run U: 1 h 32 min) and peaked at 30.4 GB (the
+process at 31.2 GB):
+
+::
+
+    pass          0       1       2       3     4    5    6
+    violations    21,683  2,507   1,716   39    1    1    0
+    minutes       49.9    59.8    21.3    11.4  1.4  0.0  2.4
+
+Final report and closing stages
+-------------------------------
+
+On the extracted wires of the final report the flow read +8.4 ps of setup
+and -3.7 ps of hold (its own view of the functional mode, as the closing
+stages read it). The setup input of scan chain 7, -45.7 ps on the global
+routes, is no longer the worst endpoint there. The closing stages:
+
+- Setup ECO: 35 endpoints under 10 ps (tile pins 70 ps), 204 cells swapped
+  to SLVT; setup +20.1 ps, hold -3.7 ps. 7 min 18 s.
+- Port and clock ECO: the trunk's mean register arrivals spread over
+  69.9 ps at SS before it (the upper-left quarter earliest). Two delay
+  stages in front of ``clk_trunk_upper_left35572`` and 14 trunk buffers
+  swapped to SLVT brought the spread to 23.7 ps at SS and 29.0 ps at FF,
+  and hold to -1.1 ps. The stage added 46 cells: buffers on the 9 output
+  ports that logic drives, delays on 33 register pins under 3 ps of hold
+  and 2 buffers before ``u_tile_8/scan_in`` (2.8 ps, under the tiles'
+  15 ps), and routed 90 nets again. No port path to a tile was under
+  10 ps, so the port path repeaters (below) changed nothing. Its detailed
+  routing read 674 violations after the first pass and 379 after the
+  second, which took about 45 minutes each (run U's whole stage: about
+  64 minutes).
+
+Port path repeaters
+-------------------
+
+The flow's repair on the global routes had left ``scan_in[7]`` to
+``u_tile_14/scan_in`` at -45.7 ps: nine repeaters over about 660 um that
+turned back twice, with segments of 130 and 94 um whose inputs slewed 174
+and 143 ps. ``flow/scripts/top_port_paths.tcl`` (commit 8124d01), called by
+the port and clock ECO, lays again the repeaters of any path from an input
+port to a tile pin that is a string of single-load buffers and keeps less
+than 10 ps of setup: one BUFx16f every about 80 um along a shortest way
+through the rows around the tiles. Its trial on the global routing
+database, on placement estimates (``make -f flow/mothwort_eq.mk
+port-path-trial TOP_PORT_PATH_SPACING=80``, without routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Before, SS setup
+     - After, SS setup
+     - After, FF hold
+   * - ``u_tile_14/scan_in`` (606 um, 8 buffers)
+     - -8.3 ps
+     - +18.9 ps
+     - +213.0 ps
+   * - ``u_tile_12/scan_in`` (508 um, 6 buffers)
+     - -16.0 ps
+     - +86.3 ps
+     - +172.5 ps
+
+Spacings of 70 and 90 um gave +12.3 and +22.5 ps at ``u_tile_14``. On the
+extracted routes of the final report the path kept more than the margin, so
+the procedure has not yet run on a routed database.
+
+Tile GDS
+--------
+
+The flow merges a GDS again on every call, since its merge depends on a
+phony check. The restart of ``make top-final`` and ``make signoff-tile``
+each streamed the tile again, with the same layout, and the tile's sign-off
+ran again on the new GDS: SIGNOFF PASS, 28 checks. Since commit 5f06189 the
+tile's ``finish`` merges only a GDS that is missing or older than the final
+DEF.
 
 A dry run of ``make signoff`` (``make -n``) before this run executed the
 closing stages' loop of ``eco-all``, whose recipe calls make and so runs
