@@ -40,11 +40,18 @@ being built and is not signed off:
   top-final`, then the output drive ECO, `make eco-drive`), on the tile of
   every release rebuilt with the Makefile's thread count, whose sign-off
   reads SIGNOFF PASS with 28 checks and every figure within the record.
-  The synthesized top has 45,437 cells (run U: 45,084). At the last
-  reading the top had passed global routing with no overflow and -45.7 ps
-  of setup on the global routes, against run Q's -17.6 ps
-  (runs/mothwort_eq_run_Y.rst). Release 1.1's layout (run W) is of the
-  RTL before the change, so it keeps the floor step.
+  The synthesized top has 45,437 cells (run U: 45,084). Global routing
+  had no overflow and -45.7 ps of setup on the global routes (run Q:
+  -17.6 ps), at the scan input of chain 7. Detailed routing ended with 0
+  violations after 2 h 26 min; on its extracted wires the flow read
+  +8.4 ps of setup and -3.7 ps of hold, and after the setup ECO +20.1 ps
+  and -3.7 ps. At the last reading the port and clock ECO was routing its
+  changed nets (runs/mothwort_eq_run_Y.rst). Release 1.1's layout (run W)
+  is of the RTL before the change, so it keeps the floor step.
+- The port and clock ECO now lays again the repeaters of any path from an
+  input port to a tile pin under 10 ps of setup (commit 8124d01); on run Y
+  no such path was left after detailed routing. The tile's GDS is merged
+  only when missing or older than its final DEF (commit 5f06189).
 
 Open for 1.1.1: run Y to its final database and the output drive ECO,
 `signoff run` on the top and on the top with its ECO (`--record`, then
