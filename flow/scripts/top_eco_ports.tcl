@@ -294,6 +294,71 @@ if {[info exists ::env(TOP_ECO_REROUTE_NETS)]} {
     dict set nets $name $net
   }
 }
+# The nets of the cells beside each new cell are routed again too, those of
+# up to TOP_ECO_NEIGHBOUR_PINS pins without a non-default rule. Run Y's
+# first round stopped in the router's third pass on a pin of an untouched
+# register that had lost its access (DRT-1231,
+# u_regbank.stage_y[6]$_SDFFCE_PN0P_/SI), after 1 h 20 min; the router
+# computes access again only for the pins of nets that it routes anew.
+set halo [expr {round($::env(TOP_ECO_NEIGHBOUR_HALO) * $dbu)}]
+set boxes {}
+foreach instance $added {
+  set box [$instance getBBox]
+  lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set neighbour_nets 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock] || [[$instance getMaster] isFiller]} {
+    continue
+  }
+  set box [$instance getBBox]
+  set near 0
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $nets [$net getName]]
+      || [$net getNonDefaultRule] ne "NULL"
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] > $::env(TOP_ECO_NEIGHBOUR_PINS)} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    incr neighbour_nets
+  }
+}
+puts "Nets of cells within $::env(TOP_ECO_NEIGHBOUR_HALO) um of a new cell: $neighbour_nets"
+
+# Nets of the pins that stopped the router before are routed again as well
+# (names as the database holds them, brackets escaped)
+set reroute_pins {
+  {u_regbank.stage_y\[6\]$_SDFFCE_PN0P_/SI}
+}
+proc pin_net {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set instance [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$instance eq "NULL"} {
+    error "no instance for pin $name"
+  }
+  set iterm [$instance findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "no net on pin $name"
+  }
+  return [$iterm getNet]
+}
+foreach name $reroute_pins {
+  set net [pin_net $name]
+  dict set nets [$net getName] $net
+}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -302,7 +367,33 @@ foreach net [dict values $nets] {
 }
 puts "Nets to route again: [dict size $nets]"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_ports_drc.rpt -verbose 1
+
+# Should the router still stop on a pin without access, the pin's net loses
+# its wires and the routing starts again, at most twice
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_ports_drc.rpt -verbose 1} message]} {
+    break
+  }
+  # The error carries only its code; the pin is in the log
+  set pin ""
+  if {[string match *DRT-1231* $message]} {
+    set stream [open $::env(LOG_DIR)/6_0_eco_ports.log]
+    set text [read $stream]
+    close $stream
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set pin $name
+    }
+  }
+  if {$attempt > 2 || $pin eq ""} {
+    error $message
+  }
+  set net [pin_net $pin]
+  puts "Routing stopped on $pin without access: net [$net getName] loses its wires, attempt [expr {$attempt + 1}]"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 
 # Fill after routing, as the flow's own stages do. The router's course did
 # not depend on it: with the fill placed after, a round on run P began from
