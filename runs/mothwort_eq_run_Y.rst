@@ -135,8 +135,21 @@ routes, is no longer the worst endpoint there. The closing stages:
   15 ps), and routed 90 nets again. No port path to a tile was under
   10 ps, so the port path repeaters (below) changed nothing. Its detailed
   routing read 674 violations after the first pass and 379 after the
-  second, which took about 45 minutes each (run U's whole stage: about
-  64 minutes).
+  second (run U's whole stage: about 64 minutes), and stopped 2 minutes
+  into the third pass, 1 h 20 min after the stage began, on a pin without
+  an access point (``DRT-1231``, ``u_regbank.stage_y\[6\]$_SDFFCE_PN0P_/SI``,
+  net ``_02762_``, a register that the stage had not touched). The make
+  that followed (``make eco-drive``) started the stage again from its
+  saved inputs, unchanged, and was stopped.
+
+The router computes access again only for the pins of the nets that it
+routes anew. Since commit 921f990 the stage also takes the wires off the
+nets of every cell within 1 um of a new cell (up to 8 pins, no
+non-default rule) and off the net of that pin, so that they are routed
+anew with the new nets: 1,171 and 1 nets, 1,262 in all. Should the router
+still stop on a pin without access, the stage reads the pin from its log,
+takes that net's wires off and routes again, at most twice. The stage
+started again with these changes at 05:36; the same 46 cells were added.
 
 Port path repeaters
 -------------------
