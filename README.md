@@ -45,9 +45,13 @@ being built and is not signed off:
   -17.6 ps), at the scan input of chain 7. Detailed routing ended with 0
   violations after 2 h 26 min; on its extracted wires the flow read
   +8.4 ps of setup and -3.7 ps of hold, and after the setup ECO +20.1 ps
-  and -3.7 ps. At the last reading the port and clock ECO was routing its
-  changed nets (runs/mothwort_eq_run_Y.rst). Release 1.1's layout (run W)
-  is of the RTL before the change, so it keeps the floor step.
+  and -3.7 ps. The port and clock ECO's routing stopped after 1 h 20 min
+  on a pin without an access point (DRT-1231) on a register that the
+  stage had not touched; the stage now routes anew the nets of the cells
+  beside its new cells and the net of that pin (commit 921f990), and was
+  routing again at the last reading (runs/mothwort_eq_run_Y.rst). Release
+  1.1's layout (run W) is of the RTL before the change, so it keeps the
+  floor step.
 - The port and clock ECO now lays again the repeaters of any path from an
   input port to a tile pin under 10 ps of setup (commit 8124d01); on run Y
   no such path was left after detailed routing. The tile's GDS is merged
@@ -258,7 +262,8 @@ minutes at `HANDOFF_THREADS=6`).
 | `make flat-timing`, `make figures` | flat timing across the hierarchy; SLVT share, utilization and port skew |
 | `make handoff`, `make handoff-check` | views for chip integration, and their read-back against the layout |
 | `make -f flow/eq_tile.mk <stage>`, `make -f flow/mothwort_eq.mk <stage>` | any stage of one level |
-| `make -f flow/mothwort_eq.mk eco`, `eco-ports`, `eco-hold`, `eco-outputs` | one closing stage on the filled database: SLVT swaps for setup; trunk balance, port buffers, far clock wires and hold buffers with routing of the changed nets; capture-side clock buffer swaps for hold; SLVT swaps of the drivers of output pins over 280 ps at SS |
+| `make -f flow/mothwort_eq.mk eco`, `eco-ports`, `eco-hold`, `eco-outputs` | one closing stage on the filled database: SLVT swaps for setup; trunk balance, port buffers, port path repeaters, far clock wires and hold buffers with routing of the changed nets and their neighbours' nets; capture-side clock buffer swaps for hold; SLVT swaps of the drivers of output pins over 280 ps at SS |
+| `make -f flow/mothwort_eq.mk port-path-trial` | the port path repeaters tried on the global routing database, on placement estimates, written nowhere |
 
 `build/` holds every result and is not committed. Point it at a large disk
 before a long run, creating the folder first, since a link to a missing
