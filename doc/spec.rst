@@ -104,6 +104,9 @@ figure adds what the long buses, the port budgets and hold need:
      - 703
    * - Placed and routed top (run W), release 1.1
      - 60,940
+   * - Synthesized top, flat, release 1.1.1 (run Y; the LMS engine's
+       step magnitude before the shift)
+     - 45,437
 
 The per-unit figures come from a hierarchical synthesis of the release RTL
 with the flow's script, since the flat netlist gives its combinational cells
