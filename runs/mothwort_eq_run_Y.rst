@@ -149,7 +149,10 @@ non-default rule) and off the net of that pin, so that they are routed
 anew with the new nets: 1,171 and 1 nets, 1,262 in all. Should the router
 still stop on a pin without access, the stage reads the pin from its log,
 takes that net's wires off and routes again, at most twice. The stage
-started again with these changes at 05:36; the same 46 cells were added.
+started again with these changes; the same 46 cells were added, and the
+router's first pass over the 1,262 nets ended with 1,748 violations (the
+first start: 674 over 90 nets) about 50 minutes in. It was routing its
+second pass when this record was last written.
 
 Port path repeaters
 -------------------
