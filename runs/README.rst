@@ -293,6 +293,19 @@ leave out taps unless stated.
      - 0 (router and checker between nets), DRC clean
      - 703 cells added, none moved or resized; 60,940 top cells
      - mothwort_eq_drive_W.rst, mothwort_eq_signoff_W.txt, handoff_W.rst
+   * - Top, run Y, release 1.1.1 (not released)
+     - b9c1973
+     - the top built again from the mended LMS step on the rebuilt tile,
+       through its closing stages; sign-off of the top with ``--record``;
+       the output drive ECO stopped on one short after three rounds
+     - +19.6 (sign-off)
+     - 0 (sign-off)
+     - +0.5 (sign-off, FF)
+     - 0
+     - 0 after detailed routing; 409 of the router's own markers after the
+       port and clock ECO, 0 in sign-off's routing check; DRC clean
+     - 602.64 x 301.32 um L
+     - mothwort_eq_run_Y.rst, mothwort_eq_signoff_Y.txt
    * - Top, run S (stopped)
      - e4b7636
      - run P's filled database, a fourth port ECO round (corrected views,
@@ -321,6 +334,8 @@ handoff_check.txt (run L) and handoff_T.rst (runs Q and T); release 1.1's
 output drive ECO in mothwort_eq_drive_trial_U.rst (trials),
 mothwort_eq_drive_V.rst (run V) and mothwort_eq_drive_W.rst (run W), its
 sign-off in mothwort_eq_signoff_W.txt and its views in handoff_W.rst;
+release 1.1.1's top in mothwort_eq_run_Y.rst (run Y) and its sign-off
+in mothwort_eq_signoff_Y.txt;
 release 1.2's power breakdown of run W in power_breakdown_W.rst and the
 tile's power ECO in eq_tile_power_X.rst, and the routing procedure's check
 in parts and clock keep-out in route_check_parts.rst.

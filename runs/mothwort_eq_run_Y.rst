@@ -39,8 +39,8 @@ and the engine's synthesized top grows by 353 cells:
 Stage times
 -----------
 
-The top started at 18:25. Times are read from the flow's logs; the stages
-from global routing on had not ended when this record was written.
+The top started at 18:25 on Dec 28. Times are read from the flow's logs;
+detailed routing and the closing stages are given below.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +150,79 @@ anew with the new nets: 1,171 and 1 nets, 1,262 in all. Should the router
 still stop on a pin without access, the stage reads the pin from its log,
 takes that net's wires off and routes again, at most twice. The stage
 started again with these changes; the same 46 cells were added, and the
-router's first pass over the 1,262 nets ended with 1,748 violations (the
-first start: 674 over 90 nets) about 50 minutes in. It was routing its
-second pass when this record was last written.
+router's passes over the 1,262 nets read:
+
+::
+
+    first routing    pass 0  1,748   pass 1  415   pass 2 stopped at 30% (DRT-1231)
+    second routing   pass 0  2,173   pass 1  831   pass 2  778   pass 3  413
+                     passes 4 to 64  409 each
+    minutes          45.3, 46.1, 3.4; 47.5, 43.8, 6.8, 5.3, 0.7, then under 1 each
+
+The first routing stopped on another pin without access,
+``u_correlator.preamble_x\[96\]$_SDFFCE_PN0P_/SE`` (net ``net35005``, not
+touched by the stage). The stage read the pin from its log, took that net's
+wires off and routed again, as written; the second routing ran its 64
+passes and ended with 409 of the router's markers. The stage took 3 h 38 min
+from 05:17 (its final report included) and peaked at 34.5 GB.
+
+The markers' sources, from the stage's marker report
+(``6_0_eco_ports_drc.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between
+     - Markers
+   * - a gated clock net under the tree's non-default rule and a supply
+       rail (M1, M2)
+     - 302
+   * - such a net and a clock gate's own obstruction (M1)
+     - 16
+   * - such a net and a signal net, or two such nets
+     - 35
+   * - a trunk net (non-default rule) and a signal net, a rail or none
+     - 23
+   * - other nets (signal nets, and the clock nets ``reg_clk``,
+       ``clk_regs`` and ``reg_clk_regs``) alone, with one another or with
+       a rail
+     - 33
+
+The markers of the first kind that were read lie by the output pins of
+clock gates and of the root buffers of their subtrees (for example
+``clkbuf_0__42872_``, whose output pin runs 25 nm from the VDD rail): more
+than the LEF's M1 spacing (18 nm), less than the rule's double spacing.
+The full routing of the same pins had ended with no marker; why the ECO's
+routing did not clear these was not traced. Among the last
+kind are 7 shorts; the first of them, between ``_18819_`` and ``net33879``
+on M3 at (39.89, 50.64) um, has no M3 wire of ``net33879`` at that place in
+the DEF that the stage wrote.
+
+Sign-off's routing check was run on that database alone (the database after
+the next setup ECO, which swaps cells only: ``signoff run --only routing``
+on a copy of the configuration that names it, 12 min 38 s): PASS, 0
+violations, 0 shorts, 0 of 61,239 signal nets open, with its note that nets
+with a non-default rule are held to the LEF's spacing and not to that rule's.
+The closing stages had already gone on from it, and were kept. The port and clock ECO does
+not itself fail on markers that its router leaves; sign-off's routing and
+DRC checks judge the result.
+
+The later closing stages, each on the database of the one before (the hold
+ECO was cut off in its final report when the machine stopped at 09:12,
+and started again from its saved inputs; the same swaps were made):
+
+- Setup ECO: 59 endpoints under 10 ps (tile pins 70 ps), 408 cells swapped
+  to SLVT; setup +19.6 ps, hold -5.6 ps at ``u_tile_3/coef_data[64]`` (the
+  new extraction). 7 min 47 s with its final report.
+- Hold ECO: 3 clock buffers of the upper-left trunk swapped to SLVT
+  (``clk_trunk_upper_left_branch_2``, ``_branch_1`` and the second delay
+  stage); hold -5.6 to +0.5 ps, setup +19.6 ps.
+- Output slew ECO: 5 drivers of ``soft_data`` pins to SLVT; the worst output
+  transition at SS with the constraints' loads 327.4 to 308.4 ps (the
+  stage's own mark is 280 ps; the output drive ECO buffers every output).
+  Setup +19.6 ps and hold +0.5 ps on the flow's final report.
+
+``make top-final`` ended at 15:19 on Dec 29 with the streamed GDS.
 
 Port path repeaters
 -------------------
@@ -204,3 +274,98 @@ under ``-n`` too. It created an empty ``closing`` folder in the top's
 results, and the first start of ``make top-final`` then skipped the flow
 and failed in the first closing stage for want of ``6_1_fill.odb``. The
 folder was removed and the top started again.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/mothwort_eq.toml --record -j 4`` on run Y's final
+database, with the files of commit 00faf5c, from 15:19 to 18:27 on Dec 29
+(3 h 8 min, beside the output drive ECO's routing sessions, whose load
+stretched the DRC deck to 1 h 45 min): SIGNOFF PASS, 29 checks with the
+lock; not applicable: frozen, antenna, rebuilt, faults, and record (the
+record run writes ``runs/signoff.csv`` and does not compare it). Its lines
+are in the run record "Sign-off lines of run Y". The figures, from its
+``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run T; output figures run U)
+     - Run Y
+   * - Setup, func, SS
+     - +13.5 ps
+     - +19.6 ps (``u_regbank.take`` to ``u_correlator.sum_q[7][5]``)
+   * - Hold, func, FF (the worst corner)
+     - +3.0 ps
+     - +0.5 ps (``u_lms.coef_data[64]`` to ``u_tile_3/coef_data[64]``)
+   * - Hold, func, SS and TT
+     -
+     - +13.4 ps and +8.8 ps
+   * - Output setup and hold, SS
+     - +124.9 ps and +94.9 ps
+     - +129.8 ps and +114.6 ps
+   * - Port skew (``clk``, SS)
+     - 23.5 ps
+     - 31.5 ps (limit 50 ps)
+   * - Clock slew, TT
+     - 38.3 ps
+     - 34.0 ps (limit 60 ps)
+   * - Static drop, VSS and VDD
+     - 1.85% and 1.51%
+     - 1.99% and 1.60% (limit 2.0%), the worst by
+       ``clkbuf_leaf_25_clk_regs`` at (4.2, 73.4) um
+   * - Power at TT, sign-off's workload
+     - 207.9 mW
+     - 207.5 mW
+   * - Synthesized cells, as sign-off counts them
+     - 45,084
+     - 45,421
+   * - Worst pin slew, SS
+     -
+     - 308 ps at ``u_tile_0/win_data[96]`` (limit 320 ps)
+   * - DRC (258 rules), LVS, routing
+     - clean
+     - clean; router's checker 0 violations, 0 shorts
+
+The hold slack at FF is the one that the hold ECO left (+0.5 ps in the
+flow's own final report), on a coefficient bit into ``u_tile_3``; the
+static drop at VSS is 0.01 points under its limit. Both pass, with little
+margin.
+
+Output drive ECO
+----------------
+
+``make eco-drive`` (``eco/drive_outputs.tcl`` with the files of commit
+00faf5c) started at 15:19 on a copy of the final database. It placed a
+buffer by each of the 556 output pins and routed the 1,185 changed nets
+with every other net held and one track kept free on either side of the
+clock wires (the keep-out that ``eco/route_changed.tcl`` has applied since
+the release 1.2 work; run W ran without it). Its three rounds:
+
+::
+
+    round 1   pass 0 393, pass 1 199, then 25, 21, ... 19 markers    pass 1 took 50 min 22 s
+    round 2   8 nets movable     ... 1 marker
+    round 3   34 nets movable    ... 1 marker
+    Error: route_changed_nets: 1 violations remain, against the held nets {}
+
+The marker that stayed is a short on M2 at (65.66, 1.57) um, by the south
+edge, between the new wire of the output ``reg_rdata[3]`` and the held leaf
+clock net ``clknet_4_8__leaf__42876_``, which the procedure never makes
+movable. The ECO stopped at 18:49 without a database.
+
+To see whether the keep-out caused the markers, the same ECO was started
+beside it at 16:38 in a folder of its own with the keep-out off
+(``ROUTE_CHANGED_CLOCK_GAP=0`` and the clock run limit lifted, as run W
+ran): its first round also ended with 19 markers, on mostly the same nets
+(``_11425_``, ``_37542_``, ``net39092``, ``net38691``, ``net35478``,
+``net35512``, ``net38937``, ``_09396_`` and ``net38904``). It was stopped
+by hand in its second round at 18:14, to give the first the machine's
+cores. The markers therefore come from run Y's database, not from the
+keep-out.
+
+The output drive ECO, its sign-off (``signoff/mothwort_eq_drive.toml``,
+``--record`` and ``--release``), the own checks on its database (scan
+shift, four-state, flat timing, figures, output drive, power, pictures) and
+``make handoff`` on run Y have not been run.

@@ -25,19 +25,19 @@ eq_tile_power,timed_endpoints,6214
 eq_tile_power,wire_length_um,114561
 mothwort_eq,bench_symbols_per_cycle,16
 mothwort_eq,bench_training_cycles,35
-mothwort_eq,cell_area_um2,7777.34
+mothwort_eq,cell_area_um2,7855.56
 mothwort_eq,core_area_um2,179640
 mothwort_eq,die_area_um2,181587
 mothwort_eq,excepted_endpoints,6362
 mothwort_eq,exceptions,24
-mothwort_eq,hold_slack_ns,0.002968
+mothwort_eq,hold_slack_ns,0.000532
 mothwort_eq,max_delays_ns,11
 mothwort_eq,period_ns,1
-mothwort_eq,power_mw,207.933
-mothwort_eq,setup_slack_ns,0.013506
-mothwort_eq,synth_cells,45084
-mothwort_eq,timed_endpoints,35252
-mothwort_eq,wire_length_um,1.14923e+06
+mothwort_eq,power_mw,207.518
+mothwort_eq,setup_slack_ns,0.019593
+mothwort_eq,synth_cells,45421
+mothwort_eq,timed_endpoints,35232
+mothwort_eq,wire_length_um,1.14988e+06
 mothwort_eq_drive,bench_symbols_per_cycle,16
 mothwort_eq_drive,bench_training_cycles,35
 mothwort_eq_drive,cell_area_um2,7838.35
