@@ -1,0 +1,64 @@
+Mothwort-EQ 1.1.1
+=================
+
+Version 1.1.1 mends the LMS engine's step and changes nothing else that a
+user sees: the ports, registers, pins, outline, supply points and views
+keep their form, and the output drive of 1.1 is applied again.
+
+Status: this note is a draft, and 1.1.1 is not released. Its top (run Y) is
+built and signed off with the top's configuration; its output drive ECO has
+not yet given a database, so the 1.1.1 layout with its output drive, its
+sign-off and its views do not exist yet. Release 1.1 stays the released
+design.
+
+The change and its cause
+------------------------
+
+STEP sets the LMS step 2^-mu for mu from 0 to 15 (the interface
+specification, Register map). Up to 1.1 the step was
+``step(g) = (g * 256) >>> mu``, an arithmetic shift that rounds toward
+minus infinity, and the negated step was formed from it. For mu above 8 the
+shift drops ones, so that every small negative gradient sum gave -1 and every
+small positive one 0: each update moved each accumulator component by about
+half a code whatever the error, and on a clean channel the taps drifted off
+the trained set. With mu 12 and 20,000 payload beats, 52% of the decisions
+in the last quarter of the packet were wrong.
+
+In 1.1.1 the step is odd in the gradient sum:
+``step(g) = sgn(g) * ((|g| * 256) >> mu)``, whose magnitude rounds toward
+zero, so that step(-g) = -step(g) and the negated step needs no correction.
+For mu 0 to 8 the shift drops no ones and every result is as in 1.1. At
+mu 15 every step is 0, so the engine then holds the trained set. The
+specification (LMS engine) and the interface specification (Register map,
+STEP) give the rule; the model and the RTL (``u_lms``) follow it. The tile
+is not changed.
+
+Tests
+-----
+
+- The model's self-check runs a clean channel at every mu from 9 to 15 with
+  20,000 payload beats and finds no wrong decision; with the old step it
+  fails at mu 12 to 15.
+- The top-level cases ``lms_rail`` and ``reset_both`` have new expected
+  data from the mended model and unchanged stimulus; the bench fails both
+  on the RTL of 1.1.
+- ``signoff run signoff/mothwort_eq.toml --only
+  lock,design,bench,mutants,coverage`` passes on the mended RTL.
+
+Layout
+------
+
+The top was built again from the mended RTL (run Y, the run record "Top
+from the mended LMS step (run Y)"), on the tile of every release, and the
+output drive ECO of 1.1 was applied to a copy of its final database, as
+``make signoff`` does.
+
+The top's sign-off (``signoff run signoff/mothwort_eq.toml --record``, the
+run record "Sign-off lines of run Y"): SIGNOFF PASS, 29 checks with the
+lock; setup +19.6 ps at SS, hold +0.5 ps at FF, port skew 31.5 ps, clock
+slew 34.0 ps, static drop 1.99% (VSS) and 1.60% (VDD), power 207.5 mW at
+TT, DRC, LVS and routing clean.
+
+The output drive ECO on run Y stopped after its third routing round on one
+short between the new wire of ``reg_rdata[3]`` and a held leaf clock net
+(the run record of run Y, Output drive ECO).

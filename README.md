@@ -25,42 +25,50 @@ The LMS engine's step is mended in the RTL, the model and the
 specification (commit b9c1973): `step(g) = sgn(g) * ((|g| * 256) >> mu)`,
 whose magnitude rounds toward zero, so that a small step no longer drifts
 the accumulators off a clean channel above `mu` = 8. The change is in the
-top (`u_lms`); the tile is untouched. It makes release 1.1.1, which is
-being built and is not signed off:
+top (`u_lms`); the tile is untouched. It makes release 1.1.1, which is not
+released: its top is built and signed off, its output drive ECO is not.
 
 - The model's self-check runs a clean channel at every `mu` from 9 to 15
   with 20,000 payload beats and finds no wrong decision; with the old
   floor it failed at `mu` 12 to 15 (up to 37% of the decisions wrong).
   `lms_rail` and `reset_both` have new expected data and unchanged
   stimulus; on the RTL before the change the bench fails both of them.
-- `signoff run signoff/mothwort_eq.toml --only
-  lock,design,bench,mutants,coverage` passes on the mended RTL (16 bench
-  items; the one surviving mutant is the inverter's, proved equivalent).
-- The top is being built again from the mended RTL (run Y: `make
-  top-final`, then the output drive ECO, `make eco-drive`), on the tile of
-  every release rebuilt with the Makefile's thread count, whose sign-off
-  reads SIGNOFF PASS with 28 checks and every figure within the record.
-  The synthesized top has 45,437 cells (run U: 45,084). Global routing
-  had no overflow and -45.7 ps of setup on the global routes (run Q:
-  -17.6 ps), at the scan input of chain 7. Detailed routing ended with 0
-  violations after 2 h 26 min; on its extracted wires the flow read
-  +8.4 ps of setup and -3.7 ps of hold, and after the setup ECO +20.1 ps
-  and -3.7 ps. The port and clock ECO's routing stopped after 1 h 20 min
-  on a pin without an access point (DRT-1231) on a register that the
-  stage had not touched; the stage now routes anew the nets of the cells
-  beside its new cells and the net of that pin (commit 921f990), and was
-  routing again at the last reading (runs/mothwort_eq_run_Y.rst). Release
-  1.1's layout (run W) is of the RTL before the change, so it keeps the
-  floor step.
+- The top was built again from the mended RTL (run Y,
+  runs/mothwort_eq_run_Y.rst) on the tile of every release, rebuilt with
+  the Makefile's thread count, whose sign-off reads SIGNOFF PASS with 28
+  checks. Detailed routing ended with 0 violations after 2 h 26 min. Its
+  port and clock ECO's routing stopped twice on a pin without an access
+  point (DRT-1231) on registers that it had not touched; since commit
+  921f990 it routes again the nets of the cells beside its new cells and
+  the net of such a pin, and so ended, after 64 passes, with 409 of the
+  router's own markers, most of them the tree's double spacing between
+  gated clock nets and rails at pins 25 nm from the rail. Sign-off's
+  routing check reads 0 violations and 0 shorts on that database.
+- `signoff run signoff/mothwort_eq.toml --record` on run Y's final
+  database: SIGNOFF PASS, 29 checks with the lock (files of commit
+  00faf5c; runs/mothwort_eq_signoff_Y.txt). Setup +19.6 ps at SS, hold
+  +0.5 ps at FF, port skew 31.5 ps, clock slew 34.0 ps, static drop 1.99%
+  (VSS) and 1.60% (VDD), power 207.5 mW at TT, DRC, LVS and routing clean.
+  `runs/signoff.csv` holds this run's figures for `mothwort_eq`.
+- The output drive ECO on run Y (`make eco-drive`, files of commit
+  00faf5c) stopped after its third routing round on one short between the
+  new wire of `reg_rdata[3]` and a held leaf clock net by the south edge,
+  which the procedure never makes movable. The same ECO with the clock
+  keep-out off ended its first round with the same 19 markers, so the
+  keep-out is not their cause.
 - The port and clock ECO now lays again the repeaters of any path from an
   input port to a tile pin under 10 ps of setup (commit 8124d01); on run Y
   no such path was left after detailed routing. The tile's GDS is merged
   only when missing or older than its final DEF (commit 5f06189).
 
-Open for 1.1.1: run Y to its final database and the output drive ECO,
-`signoff run` on the top and on the top with its ECO (`--record`, then
-`--release`), the design's own checks and `make handoff` on run Y, the
-release note, and the targets table below.
+Open for 1.1.1: the output drive ECO on run Y, `signoff run` on
+`signoff/mothwort_eq_drive.toml` (`--record`, then `--release`), the
+design's own checks and `make handoff` on its database, the release note
+(doc/release-1.1.1.rst is its draft), the placed cell count of the
+specification, and the rows of the targets table that need the ECO's
+database. Release 1.1 (run W) stays the
+released design; its layout is of the RTL before the change, so it keeps
+the floor step.
 
 Release 1.2 (power recovery; the specification, Power recovery) is not
 released, and its work has stopped. Its scripts stay in the tree outside
@@ -192,6 +200,26 @@ bounding box of 602.64 by 301.32 um less its upper-right quarter, an L of
 | Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run T) | setup +13.5 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run W) |
 | Placed cells | about 418,000 | 448,013 (16 x 24,236 + 60,237), no fill or taps (run T) | 448,716 (16 x 24,236 + 60,940) (run W) |
 | Hand-off read-back | every comparison within 3 ps | all pass: inputs within 0.01 ps, outputs within 0.4 ps of flat timing (run T) | all 92 pass: inputs within 0.01 ps, outputs within 0.3 ps of flat timing (run W) |
+
+Release 1.1.1's top alone (run Y, before its output drive ECO), from
+`signoff run signoff/mothwort_eq.toml --record` with the files of commit
+00faf5c (runs/mothwort_eq_signoff_Y.txt); the rows of the output drive,
+the own checks and the hand-off are open:
+
+| Target | Limit | Release 1.1.1 top (run Y) |
+|---|---|---|
+| Throughput, training latency | at least 16, at most 40 | 16, 35 |
+| Coverage, mutants, bench | as above | coverage, mutants and bench checks PASS; the survivor is the inverter's, proved equivalent |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the lock, on the tile rebuilt for run Y |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock |
+| Setup, top, SS, TT and FF, both modes | slack at least 0 | +19.6 ps (func, SS) |
+| Hold, top, SS, TT and FF, both modes | slack at least 0 | +0.5 ps (FF, `u_tile_3/coef_data[64]`) |
+| Port skew, top | at most 50 ps | 31.5 ps (SS) |
+| Clock slew, top | at most 60 ps | 34.0 ps |
+| Static IR drop, top | at most 2.0% | 1.99% (VSS), 1.60% (VDD) |
+| Top DRC, LVS, routing | clean | clean; sign-off's router check 0 violations |
+| Power at TT, full load | | 207.5 mW (sign-off) |
+| Synthesized top | | 45,421 cells as sign-off counts them (45,437 in the flow's synthesis report) |
 
 ## Tools
 
