@@ -167,13 +167,102 @@ for {set round 1} {1} {incr round} {
   legalize $existing
 }
 
-# Report the new cells' pins and the port budgets on the placement estimate
+# Keep the new cells' pins clear of the held clock wires on M2. The router
+# reaches a cell's M1 pins from M2, and clock nets are never laid again
+# (eco/route_changed.tcl), so a pin under a clock wire on M2 can be left with
+# no access point but one on that wire, and its new wire then shorts the
+# clock. A new cell with a signal pin under such a wire is moved: a placement
+# blockage over the wire's span in the cell's row, as wide again as the cell
+# on either side, stands for one legalization and then goes.
+proc clock_wires_m2 {} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || ![route_changed_guarded $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# New cells with a signal pin under a clock wire on M2, as a list of
+# {instance clock-shape}
+proc pins_under_clock {existing shapes} {
+  set found {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[dict exists $existing [$instance getName]]} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        if {$x2 > [$box xMin] && $x1 < [$box xMax] && $y2 > [$box yMin] && $y1 < [$box yMax]} {
+          lappend found [list $instance $shape [$iterm getMTerm]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clear_clock_pins {existing} {
+  set block [ord::get_db_block]
+  set shapes [clock_wires_m2]
+  for {set round 1} {1} {incr round} {
+    set found [pins_under_clock $existing $shapes]
+    if {[llength $found] == 0} {
+      return
+    }
+    if {$round > 3} {
+      error "new cells still have pins under clock wires after three moves: [llength $found]"
+    }
+    set blockages {}
+    foreach item $found {
+      lassign $item instance shape mterm
+      lassign $shape x1 y1 x2 y2 clock
+      set box [$instance getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      puts "Moving [$instance getName] off $clock: its pin [$mterm getName] lies under the clock wire\
+        ($x1 $y1 $x2 $y2) on M2"
+      lappend blockages [odb::dbBlockage_create $block [expr {$x1 - $width}] [$box yMin] \
+        [expr {$x2 + $width}] [$box yMax]]
+    }
+    legalize $existing
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach item $found {
+      set instance [lindex $item 0]
+      puts "  [$instance getName] now at [$instance getLocation]"
+    }
+  }
+}
+clear_clock_pins $existing
+
+# Report the new cells' pins and the port budgets on the placement estimate,
+# after the moves
+set target [estimate target]
 set worst_input 0
-foreach {cell slew} $inputs {
+foreach {cell slew} [dict get $target inputs] {
   set worst_input [expr {max($worst_input, $slew)}]
 }
 set worst_pin 0
-foreach {port slew} [dict get [estimate target] pins] {
+foreach {port slew} [dict get $target pins] {
   set worst_pin [expr {max($worst_pin, $slew)}]
 }
 puts [format "Estimate with %s fF: worst pin transition %.1f ps, worst new cell input %.1f ps" \
