@@ -1,4 +1,5 @@
-# Mothwort-EQ top sign-off configuration, release 1.1
+# Mothwort-EQ top sign-off configuration with the output drive ECO
+# (releases 1.1 and 1.1.1)
 include = ["signoff/mothwort_eq.limits.toml", "signoff/mothwort_eq.common.toml"]
 
 [files]
@@ -6,11 +7,11 @@ synth = "build/orfs/mothwort_eq/results/asap7/mothwort_eq/base/1_2_yosys.v"
 odb = "build/eco_drive/results/asap7/mothwort_eq/base/6_final.odb"
 gds = "build/eco_drive/results/asap7/mothwort_eq/base/6_final.gds"
 
-# Output drive ECO on the 1.0 database
+# Output drive ECO on the top's final database
 [frozen]
 start = "build/orfs/mothwort_eq/results/asap7/mothwort_eq/base/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 adds a buffer by every output pin and repeaters on the wires to it; every other cell, pin and clock wire stays as release 1.0 placed it"
+reason = "the output drive ECO adds a buffer by every output pin and repeaters on the wires to it; every other cell, pin and clock wire stays as the top's closing stages placed it"
 
 # Closing margins of the top, kept by the ECO
 [[goal]]
