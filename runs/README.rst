@@ -297,7 +297,10 @@ leave out taps unless stated.
      - b9c1973
      - the top built again from the mended LMS step on the rebuilt tile,
        through its closing stages; sign-off of the top with ``--record``;
-       the output drive ECO stopped on one short after three rounds
+       the output drive ECO stopped on one short after three rounds, and
+       ended at its second start (c815d51: 629 cells added, 0 violations);
+       partial sign-off of that database (frozen and timing pass: +19.6 ps,
+       +0.6 ps); flat timing fails (-13.8 ps setup, -6.1 ps hold)
      - +19.6 (sign-off)
      - 0 (sign-off)
      - +0.5 (sign-off, FF)

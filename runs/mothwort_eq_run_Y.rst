@@ -369,3 +369,97 @@ The output drive ECO, its sign-off (``signoff/mothwort_eq_drive.toml``,
 ``--record`` and ``--release``), the own checks on its database (scan
 shift, four-state, flat timing, figures, output drive, power, pictures) and
 ``make handoff`` on run Y have not been run.
+
+Output drive ECO, second start
+------------------------------
+
+Since commit fc9b250, ``eco/drive_outputs.tcl`` moves a new cell whose
+signal pin lies under a held clock wire on M2 before it routes: a placement
+blockage over the clock wire's span in the cell's row, as wide again as the
+cell on either side, stands for one legalization and is then removed. The
+router reaches the M1 pins from M2, and clock nets are never laid again, so
+such a pin can be left with no access point off the clock wire. On the
+routing session's copy of the first start's database the step moved three
+new cells and left no pin under a clock wire; ``pin_drive_3140045``
+(``reg_rdata[3]``) went from (65.556, 1.350) to (65.124, 1.350) um.
+
+``make -f flow/mothwort_eq.mk eco-drive NUM_CORES=8`` with the files of
+commit c815d51 started at 21:53 on Dec 29 on a fresh copy of run Y's final
+database, alone on the machine. It placed the same 556 pin buffers (363
+BUFx2, 129 BUFx3, 9 BUFx4, 19 BUFx4f, 36 BUFx6f) and 73 BUFx4 repeaters,
+and moved ``pin_drive_3340047`` and ``pin_drive_3140045`` off the leaf
+clock nets ``clknet_4_2__leaf__42876_`` and ``clknet_4_8__leaf__42876_``
+(the legalization moved ``pin_drive_3240046`` beside them as well). The
+placement estimate then gave a worst pin transition of 72.3 ps with
+10 fF, a worst new cell input of 137.9 ps, and output setup and hold
+budgets of +144.5 and +70.8 ps. Its routing:
+
+::
+
+    round 1, attempt 1   1,185 nets                 18 violations       22:10 to 23:25
+    round 1, attempt 2   7 held nets movable        0 violations        to 00:35
+    checker, 113 parts   5 markers on 3 new nets beside 3 held nets     to 01:07
+    round 2, attempt 1   3 nets, 10 movable         0 violations        to 01:12
+    checker, 117 parts   0 markers                                      to 01:46
+
+The routing took 13,093 s (3 h 38 min) in all: 1,185 nets routed, 0
+violations, 8 other nets laid again (``_11425_``, ``_09396_``,
+``net39092``, ``net38691``, ``net35478``, ``net38937``, ``_37542_``,
+``net30732``), new wires beside clock wires for 0.207 um at most (limit
+2 um), and the antenna check 0 violations. The short of the first start did
+not come back: the router's first attempt left 18 violations where the first
+start's had left 19, and the second attempt none.
+
+The flow's report and GDS stages followed (01:47 to 01:59). The stock
+final report of the flow (``6_report.json``) reads setup +19.59 ps and hold
+-4.89 ps at FF on ``u_lms.coef_data[64]`` to ``u_tile_3/coef_data[64]``;
+the same report on run Y's database before the ECO reads -4.94 ps on the
+same path, where sign-off read +0.5 ps (the stock report's hold figures are
+not sign-off's; see "Sign-off of the top").
+
+Partial sign-off and own checks of the ECO's database
+-----------------------------------------------------
+
+``signoff run signoff/mothwort_eq_drive.toml --only frozen,timing --out
+build/signoff/drive_partial -j 4``, files of commit c815d51, from 02:00 to
+02:33 on Dec 30: SIGNOFF PARTIAL, all 9 checks that ran passed (frozen,
+parasitics, electrical, slack, corners, exceptions, clocks, constrained,
+sdc). It is not a sign-off: DRC, LVS, routing, antenna, power, drop,
+equivalence, the RTL comparison and the rest were not run. Its figures:
+
+::
+
+    frozen        logic, pins, pin order, outline, clock tree, placement kept
+                  cells added 629, removed 0, resized 0, moved 0; nets routed again 1,193
+    setup         +19.6 ps  func SS   (TT +124.1, FF +177.3; shift SS +358.4)
+    hold          +0.6 ps   func FF   u_lms.coef_data[64] to u_tile_3/coef_data[64]
+                                      (SS +13.4, TT +8.8)
+    output setup  +112.3 ps SS        u_tile_8/soft_data[21] to soft_data[277]
+    output hold   +67.5 ps  FF        u_regport.reg_rdata[2] to reg_rdata[2]
+    port skew     31.5 ps             clock slew 34.0 ps
+
+The own checks (``make -k scan-shift-top four-state-gates flat-timing
+figures output-drive pictures JOBS=3``) on the ECO's database, from 02:00:
+
+- Scan shift of the top's 9 chains: PASS (29,676 flops on ``clk`` and 120
+  on ``reg_clk`` shifted, 0 bits wrong).
+- Four-state after reset on the gates: PASS.
+- Flat timing (``scripts/flat_timing.sh``): FAIL. Setup at SS misses by
+  13.8 ps on one path, from ``scan_in[7]`` (400 ps input budget) through
+  the top's repeaters and the tile's hold buffer and ``scan_in_buffer`` to
+  ``u_tile_14/coef_q[19]`` (SI); hold at FF misses by 6.1 ps on one path,
+  ``u_lms.coef_data[64]`` to ``u_tile_3/coef_q[64]`` (D), where sign-off,
+  which times the tile from its views, reads +0.6 ps at the tile's pin.
+  Every other figure passes: hold +13.4 ps at SS, ``reg_clk`` setup and
+  hold, the tiles' internal hold (+10.4 ps flat at FF against +10.6 ps
+  alone), and port skew (-20.8 ps at SS at ``u_tile_12/soft_data[20]``).
+  Neither path runs through an output net, so both come from run Y's top
+  and not from the ECO; the flat check had not been run on run Y before
+  it. Flat hold inside a tile reads a few picoseconds worse than the tile
+  alone, and the top's hold ECO left +0.5 ps at the tile's pin, which
+  leaves no room for it.
+- Layout figures: PASS. SLVT share 1.59% (7,151 of 448,670 cells), 60,894
+  placed top cells and 16 x 24,236 in the tiles, top rows 25.9% used.
+
+Not run or not ended when this record was written: the output drive
+check, the picture, workload power (``make power``) and ``make handoff``.

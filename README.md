@@ -26,7 +26,9 @@ specification (commit b9c1973): `step(g) = sgn(g) * ((|g| * 256) >> mu)`,
 whose magnitude rounds toward zero, so that a small step no longer drifts
 the accumulators off a clean channel above `mu` = 8. The change is in the
 top (`u_lms`); the tile is untouched. It makes release 1.1.1, which is not
-released: its top is built and signed off, its output drive ECO is not.
+released: its top is built and signed off, and its output drive ECO has
+given a routed database, whose full sign-off has not been run and whose
+flat timing misses by 13.8 ps (setup) and 6.1 ps (hold).
 
 - The model's self-check runs a clean channel at every `mu` from 9 to 15
   with 20,000 payload beats and finds no wrong decision; with the old
@@ -50,22 +52,49 @@ released: its top is built and signed off, its output drive ECO is not.
   +0.5 ps at FF, port skew 31.5 ps, clock slew 34.0 ps, static drop 1.99%
   (VSS) and 1.60% (VDD), power 207.5 mW at TT, DRC, LVS and routing clean.
   `runs/signoff.csv` holds this run's figures for `mothwort_eq`.
-- The output drive ECO on run Y (`make eco-drive`, files of commit
-  00faf5c) stopped after its third routing round on one short between the
-  new wire of `reg_rdata[3]` and a held leaf clock net by the south edge,
-  which the procedure never makes movable. The same ECO with the clock
-  keep-out off ended its first round with the same 19 markers, so the
-  keep-out is not their cause.
+- The output drive ECO on run Y stopped at its first start (files of
+  commit 00faf5c) on one short between the new wire of `reg_rdata[3]` and
+  a held leaf clock net, since the new buffer's output pin lay under that
+  net's M2 wire and clock nets are never laid again. Since commit fc9b250
+  the ECO moves a new cell whose signal pin lies under a clock wire on M2
+  before it routes. With the files of commit c815d51 it then ended
+  (21:53 to 01:59): 556 pin buffers and 73 repeaters, three new cells
+  moved off clock wires, 1,185 nets routed with 0 violations after two
+  rounds, 8 held nets laid again, new wires beside clock wires for 0.207 um
+  at most, and the router's checker 0 markers (runs/mothwort_eq_run_Y.rst,
+  "Output drive ECO, second start").
+- `signoff run signoff/mothwort_eq_drive.toml --only frozen,timing` on
+  that database (SIGNOFF PARTIAL, all 9 checks run passed): frozen keeps
+  logic, pins, pin order, outline, clock tree and placement, with 629
+  cells added, 0 removed, resized or moved, and 1,193 nets routed again;
+  setup +19.6 ps (SS), hold +0.6 ps (FF), port skew 31.5 ps, clock slew
+  34.0 ps. The full run (DRC, LVS, routing, power, drop, equivalence and
+  the rest), `--record` and `--release` have not been run.
+- Own checks on that database (`make -k scan-shift-top four-state-gates
+  flat-timing figures ...`): scan shift of the top's 9 chains PASS,
+  four-state after reset on the gates PASS, layout figures PASS (SLVT
+  share 1.59%, 448,670 placed cells: 16 x 24,236 + 60,894). Flat timing
+  FAILS: setup -13.8 ps at SS from `scan_in[7]` (400 ps input budget)
+  through the top's repeaters to the first chain flop of `u_tile_14`
+  (`coef_q[19]`, SI), and hold -6.1 ps at FF from `u_lms.coef_data[64]`
+  to `u_tile_3/coef_q[64]` (D), the path on which sign-off reads +0.6 ps
+  at the tile's pin from the tile's views. Both paths come from run Y's
+  top and not from the ECO, which touched only output nets; the flat
+  check was not run on run Y before the ECO. Flat port skew passes
+  (-20.8 ps at SS).
 - The port and clock ECO now lays again the repeaters of any path from an
   input port to a tile pin under 10 ps of setup (commit 8124d01); on run Y
   no such path was left after detailed routing. The tile's GDS is merged
   only when missing or older than its final DEF (commit 5f06189).
 
-Open for 1.1.1: the output drive ECO on run Y, `signoff run` on
-`signoff/mothwort_eq_drive.toml` (`--record`, then `--release`), the
-design's own checks and `make handoff` on its database, the release note
+Open for 1.1.1: the two flat timing misses above (a hold stage on
+`coef_data[64]` into `u_tile_3` and a faster link from `scan_in[7]` to
+`u_tile_14`, as a scripted ECO on the routed database), then the full
+`signoff run` on `signoff/mothwort_eq_drive.toml` (`--record`, then
+`--release`), the own checks again, workload power, output drive and
+`make handoff` on the final database, the release note
 (doc/release-1.1.1.rst is its draft), the placed cell count of the
-specification, and the rows of the targets table that need the ECO's
+specification, and the rows of the targets table that need the final
 database. Release 1.1 (run W) stays the
 released design; its layout is of the RTL before the change, so it keeps
 the floor step.
@@ -220,6 +249,24 @@ the own checks and the hand-off are open:
 | Top DRC, LVS, routing | clean | clean; sign-off's router check 0 violations |
 | Power at TT, full load | | 207.5 mW (sign-off) |
 | Synthesized top | | 45,421 cells as sign-off counts them (45,437 in the flow's synthesis report) |
+
+Release 1.1.1's top with its output drive ECO (run Y, the ECO with the
+files of commit c815d51), from `signoff run signoff/mothwort_eq_drive.toml
+--only frozen,timing` (a partial run, not a sign-off) and the own checks;
+the full sign-off, workload power, output drive and hand-off rows are open:
+
+| Target | Limit | Release 1.1.1 with its output drive (run Y) |
+|---|---|---|
+| Frozen against the top | logic, pins, pin order, outline, clock tree and placement kept | all kept; 629 cells added, 0 removed, resized or moved, 1,193 nets routed again (partial run) |
+| Setup, top, SS, TT and FF, both modes | slack at least 0; the ECO keeps 10 ps | +19.6 ps (func, SS) (partial run) |
+| Hold, top, SS, TT and FF, both modes | slack at least 0 | +0.6 ps (FF, `u_tile_3/coef_data[64]`) (partial run) |
+| Output setup and hold, SS to FF | positive | +112.3 ps (SS) and +67.5 ps (FF) (partial run) |
+| Port skew, clock slew | at most 50 ps, 60 ps | 31.5 ps, 34.0 ps (partial run) |
+| Flat timing | slack at least 0 | FAIL: setup -13.8 ps (SS, `scan_in[7]` to `u_tile_14`), hold -6.1 ps (FF, `u_lms.coef_data[64]` to `u_tile_3/coef_q[64]`); flat port skew -20.8 ps at SS |
+| Scan shift, every chain | all chains shift | top 9 chains PASS |
+| No control output unknown after reset | none | PASS on the netlists |
+| SLVT share | at most 32% | 1.59% (`make figures`) |
+| Placed cells | about 418,000 | 448,670 (16 x 24,236 + 60,894) (`make figures`) |
 
 ## Tools
 
