@@ -461,5 +461,15 @@ figures output-drive pictures JOBS=3``) on the ECO's database, from 02:00:
 - Layout figures: PASS. SLVT share 1.59% (7,151 of 448,670 cells), 60,894
   placed top cells and 16 x 24,236 in the tiles, top rows 25.9% used.
 
-Not run or not ended when this record was written: the output drive
-check, the picture, workload power (``make power``) and ``make handoff``.
+- Output drive (``scripts/output_drive.sh``): PASS. With 10 fF the worst
+  output transitions in 74.9 ps at SS (``soft_data[135]``), 55.9 ps at TT
+  and 50.0 ps at FF, none over 100 ps; the worst drive stage pin is
+  167.7 ps at SS (``pin_drive_4540059/A``, limit 224 ps); output setup and
+  hold with the budgets +112.2 and +136.2 ps at SS, +302.4 and +67.5 ps at
+  FF.
+- The picture of the ECO's GDS (``scripts/layout_picture.py``, as ``make
+  pictures`` draws it) is ``mothwort_eq_routed_Y.png``.
+
+Workload power (``make power``) was started twice side by side in the same
+folder; the first stopped when the second emptied it. ``make handoff`` was
+not run.

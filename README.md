@@ -73,7 +73,8 @@ flat timing misses by 13.8 ps (setup) and 6.1 ps (hold).
 - Own checks on that database (`make -k scan-shift-top four-state-gates
   flat-timing figures ...`): scan shift of the top's 9 chains PASS,
   four-state after reset on the gates PASS, layout figures PASS (SLVT
-  share 1.59%, 448,670 placed cells: 16 x 24,236 + 60,894). Flat timing
+  share 1.59%, 448,670 placed cells: 16 x 24,236 + 60,894), output drive
+  PASS (worst transition with 10 fF 74.9 ps at SS). Flat timing
   FAILS: setup -13.8 ps at SS from `scan_in[7]` (400 ps input budget)
   through the top's repeaters to the first chain flop of `u_tile_14`
   (`coef_q[19]`, SI), and hold -6.1 ps at FF from `u_lms.coef_data[64]`
@@ -91,8 +92,8 @@ Open for 1.1.1: the two flat timing misses above (a hold stage on
 `coef_data[64]` into `u_tile_3` and a faster link from `scan_in[7]` to
 `u_tile_14`, as a scripted ECO on the routed database), then the full
 `signoff run` on `signoff/mothwort_eq_drive.toml` (`--record`, then
-`--release`), the own checks again, workload power, output drive and
-`make handoff` on the final database, the release note
+`--release`), the own checks again, workload power and `make handoff` on
+the final database, the release note
 (doc/release-1.1.1.rst is its draft), the placed cell count of the
 specification, and the rows of the targets table that need the final
 database. Release 1.1 (run W) stays the
@@ -253,7 +254,7 @@ the own checks and the hand-off are open:
 Release 1.1.1's top with its output drive ECO (run Y, the ECO with the
 files of commit c815d51), from `signoff run signoff/mothwort_eq_drive.toml
 --only frozen,timing` (a partial run, not a sign-off) and the own checks;
-the full sign-off, workload power, output drive and hand-off rows are open:
+the full sign-off, workload power and hand-off rows are open:
 
 | Target | Limit | Release 1.1.1 with its output drive (run Y) |
 |---|---|---|
@@ -267,6 +268,7 @@ the full sign-off, workload power, output drive and hand-off rows are open:
 | No control output unknown after reset | none | PASS on the netlists |
 | SLVT share | at most 32% | 1.59% (`make figures`) |
 | Placed cells | about 418,000 | 448,670 (16 x 24,236 + 60,894) (`make figures`) |
+| Output transition, 10 fF, SS, TT and FF | at most 100 ps | 74.9, 55.9 and 50.0 ps; none over 100 ps; drive stage slew 167.7 ps at SS (`make output-drive`, PASS) |
 
 ## Tools
 
