@@ -472,5 +472,5 @@ figures output-drive pictures JOBS=3``) on the ECO's database, from 02:00:
 
 Workload power (``make power``) was started twice side by side in the same
 folder; the first stopped when the second emptied it, and the second was
-stopped by hand while its bench was being built. ``make handoff`` was
+stopped while its bench was being built. ``make handoff`` was
 not run.
