@@ -5,11 +5,11 @@ Version 1.1.1 mends the LMS engine's step and changes nothing else that a
 user sees: the ports, registers, pins, outline, supply points and views
 keep their form, and the output drive of 1.1 is applied again.
 
-Status: this note is a draft, and 1.1.1 is not released. Its top (run Y)
-is built and signed off with the top's configuration, and its output drive
-ECO has given a routed database whose full sign-off has not been run and
-whose flat timing misses by 13.8 ps of setup and 6.1 ps of hold on two
-paths into the tiles. Release 1.1 stays the released design.
+Status: this note is a draft, and 1.1.1 is not released. Its layout is not
+finished: the last one, run Y with its output drive ECO, fails the design's
+flat timing on two paths into the tiles (below), and its full sign-off,
+workload power and hand-off views have not been run. Release 1.1 stays the
+released design.
 
 The change and its cause
 ------------------------
@@ -59,14 +59,19 @@ lock; setup +19.6 ps at SS, hold +0.5 ps at FF, port skew 31.5 ps, clock
 slew 34.0 ps, static drop 1.99% (VSS) and 1.60% (VDD), power 207.5 mW at
 TT, DRC, LVS and routing clean.
 
-The output drive ECO on run Y stopped at its first start on one short
-between the new wire of ``reg_rdata[3]`` and a held leaf clock net. It now
-moves a new cell whose signal pin lies under a clock wire on M2 before it
-routes, and at its second start it ended with 0 violations: 556 pin
-buffers and 73 repeaters, no start cell moved (the run record of run Y,
-"Output drive ECO, second start"). A partial sign-off of that database
-(``--only frozen,timing``) passed: setup +19.6 ps at SS, hold +0.6 ps at
-FF, output setup +112.3 ps and output hold +67.5 ps. The design's flat
-timing fails on ``scan_in[7]`` to ``u_tile_14`` (setup -13.8 ps at SS)
-and on ``u_lms.coef_data[64]`` to ``u_tile_3`` (hold -6.1 ps at FF); scan
-shift, four-state and the layout figures pass.
+The output drive ECO of 1.1 on a copy of run Y's final database (files of
+commit c815d51) put in 556 pin buffers and 73 repeaters, moved no start
+cell, and routed the 1,185 changed nets with 0 violations (the run record of
+run Y, "Output drive ECO, second start"). A partial sign-off of that
+database (``--only frozen,timing``, not a sign-off) passed: setup +19.6 ps
+at SS, hold +0.6 ps at FF, output setup +112.3 ps and output hold
++67.5 ps. The design's flat timing fails on ``scan_in[7]`` to
+``u_tile_14`` (setup -13.8 ps at SS) and on ``u_lms.coef_data[64]`` to
+``u_tile_3`` (hold -6.1 ps at FF); scan shift, four-state, the layout
+figures and the output drive check pass.
+
+The top's closing stages now lay again the repeaters of any input port path
+to a tile under the tile pins' setup margin, and end with a flat timing
+ECO, which swaps threshold voltages of the top's cells on the design timed
+flat. Neither has run yet; the next layout of 1.1.1 (run Z) builds both
+levels again with them.

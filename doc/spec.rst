@@ -929,10 +929,18 @@ closing stages on the filled database, once (a stamp file keeps a later
      clock buffer halfway along the wire.
    - Every register data pin under 3 ps of hold, where setup keeps 30 ps,
      gets a BUFx2 in front of it; an output port under 3 ps gets one in front
-     of its output buffer; and a tile input pin under 40 ps of hold gets a
+     of its output buffer; and a tile input pin under 15 ps of hold gets a
      chain of BUFx2 (one for every 12 ps missing, at most four) where its
-     setup keeps the 70 ps of step 1 plus 30 ps. Flat timing of run O found
-     the view's hold at the scan input of ``u_tile_8`` 32 ps short.
+     setup keeps the 70 ps of step 1 plus 30 ps. At the scan input of
+     ``u_tile_8`` in run P the view, written with the tile's extracted
+     wires, asks 121.7 ps of hold at FF where flat timing reads 127.9 ps.
+   - Every path from an input port to a tile pin that is a string of
+     single-load buffers and keeps less than the 70 ps of step 1 has its
+     buffers taken out and a BUFx16f SLVT laid about every 80 um along a
+     shortest way through the rows around the tiles. The flow's repair had
+     left ``scan_in[7]`` to ``u_tile_14`` with two segments of 130 and
+     94 um in run Y, which flat timing read at -13.8 ps of setup at SS where
+     the views kept more than 10 ps.
 
 3. The setup ECO again, on the new extraction.
 4. The hold ECO, for what that extraction moved, without routing: while the
@@ -949,6 +957,18 @@ closing stages on the filled database, once (a stamp file keeps a later
    beside the tiles, up to 160 um of wire from the notch. In run T (run Q
    through this stage) 13 ``soft_data`` drivers were swapped, and the worst
    transition at a pin went from 331.1 to 312.4 ps.
+6. The flat timing ECO, without routing (``top_eco_flat.tcl``): the design
+   is linked flat from both levels' final netlists and extractions, as the
+   project's flat timing check links it, one corner a session. At FF, while
+   the worst hold slack is under 2 ps, the swap that raises it most is
+   kept among the worst endpoint's SLVT data cells of the top (back to LVT)
+   and the top's clock buffers that reach its capture register and not its
+   launch register (to SLVT). At SS, while the worst setup slack is under
+   5 ps, the same is done with the LVT data cells of the top that are not
+   registers and were not swapped at FF (to SLVT). A last session at each
+   corner reads the result, and the stage fails on any slack under 0. In
+   run Y the views kept +0.5 ps of hold at ``u_tile_3/coef_data[64]``,
+   which flat timing read at -6.1 ps at FF.
 
 In run P (run O's database through these stages) the port and clock ECO
 added three delay stages in front of the upper-left quarter and swapped eight

@@ -12,7 +12,7 @@ TOP_MAKE = $(MAKE) -j 1 -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts grt route finish report early clean-top port-path-trial eco eco-ports eco-hold eco-outputs eco-all eco-drive
+.PHONY: synth floorplan place cts grt route finish report early clean-top port-path-trial eco eco-ports eco-hold eco-outputs eco-flat eco-all eco-drive
 
 synth floorplan place cts grt route finish:
 	$(TOP_MAKE) $@
@@ -61,8 +61,11 @@ TOP_ECO_TILE_HOLD_MARGIN ?= 15
 TOP_ECO_CLOCK_REACH ?= 50
 TOP_ECO_CLOCK_BALANCE ?= 1
 # Port paths to tiles under this setup margin get their repeaters laid again,
-# one BUFx16f every TOP_ECO_PORT_PATH_SPACING um (top_port_paths.tcl)
-TOP_ECO_PORT_PATH_MARGIN ?= 10
+# one BUFx16f every TOP_ECO_PORT_PATH_SPACING um (top_port_paths.tcl). The
+# margin is the tile pins' margin of the setup ECO, since the tile's view
+# reads these paths late as it reads the others: run Y's scan_in[7] to
+# u_tile_14 kept more than 10 ps on the views and missed by 13.8 ps flat.
+TOP_ECO_PORT_PATH_MARGIN ?= $(TOP_ECO_TILE_MARGIN)
 TOP_ECO_PORT_PATH_SPACING ?= 80
 # The nets of cells within this many um of a new cell, with up to so many
 # pins, are routed again with the new ones (top_eco_ports.tcl)
@@ -97,16 +100,35 @@ eco-outputs:
 	  TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN)
 	$(TOP_MAKE) do-6_report $(stage_gds)
 
+# Mend what flat timing misses, by threshold voltage swaps of the top's cells
+# chosen on the design linked flat (top_eco_flat.tcl), without moving a wire,
+# then make the final report and the GDS again
+TILE_RESULTS = $(TOP_ROOT)/build/orfs/eq_tile/results/asap7/eq_tile/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/mothwort_eq/base
+TOP_ECO_FLAT_SETUP_MARGIN ?= 5
+TOP_ECO_FLAT_HOLD_MARGIN ?= 2
+eco-flat:
+	mkdir -p $(TOP_LOGS)
+	TOP_RESULTS=$(TOP_RESULTS) TILE_RESULTS=$(TILE_RESULTS) TOP_LOGS=$(TOP_LOGS) \
+	  FLAT_ECO_SWAPS=$(TOP_RESULTS)/6_0_eco_flat.swaps FLAT_ECO_THREADS=$(NUM_CORES) \
+	  FLAT_ECO_SETUP_MARGIN=$(TOP_ECO_FLAT_SETUP_MARGIN) FLAT_ECO_HOLD_MARGIN=$(TOP_ECO_FLAT_HOLD_MARGIN) \
+	  $(TOP_ROOT)/flow/scripts/top_eco_flat.sh
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_eco_flat_apply.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_flat TOP_ECO_FLAT_SWAPS=$(TOP_RESULTS)/6_0_eco_flat.swaps
+	$(TOP_MAKE) do-6_report $(stage_gds)
+
 # The closing stages on the filled database, once: the setup ECO, the port
 # and clock ECO with its routing, the setup ECO again on the new extraction,
 # and the hold ECO for what that extraction moved (run P: hold -1.4 ps on one
 # scan input of the top, after the port and clock ECO split a leaf net),
-# and last the output slew ECO (run Q: 331.1 ps at soft_data[484] at SS).
+# the output slew ECO (run Q: 331.1 ps at soft_data[484] at SS), and last the
+# flat timing ECO (run Y: flat setup -13.8 ps and hold -6.1 ps at two tile
+# pins where the tile's views gave more than 0).
 # Only the last stage's GDS is streamed.
 # Each stage rewrites the filled database in place, so its inputs are saved
 # on its first start and put back when a build cut off inside the stage is
 # started again; a stamp marks each finished stage.
-CLOSING_STAGES = 1_setup:eco 2_ports:eco-ports 3_setup:eco 4_hold:eco-hold 5_outputs:eco-outputs
+CLOSING_STAGES = 1_setup:eco 2_ports:eco-ports 3_setup:eco 4_hold:eco-hold 5_outputs:eco-outputs 6_flat:eco-flat
 STAGE_FILES = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def
 CLOSING_GDS ?= 1
 stage_gds = $(if $(filter 1,$(CLOSING_GDS)),do-gds)

@@ -16,7 +16,9 @@ proc port_paths_find {margin} {
   set block [ord::get_db_block]
   set found {}
   set ends {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
+  # Every endpoint under the margin, since the tile pins of the coefficient
+  # broadcast can fill a shorter list
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [list [get_full_name [get_property $path_end startpoint]] \
       [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
