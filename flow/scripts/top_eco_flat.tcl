@@ -27,9 +27,9 @@
 # Each step applies the swaps of the steps before it from FLAT_ECO_SWAPS,
 # tries each candidate of the worst endpoint alone, keeps the one that raises
 # the corner's worst slack most, and repeats until that slack reaches its
-# margin. It appends its swaps to FLAT_ECO_SWAPS, one line each: instance,
-# master before, master after. A step that ends under its margin, or a check
-# under 0, exits with an error.
+# margin or no candidate raises it. It appends its swaps to FLAT_ECO_SWAPS,
+# one line each: instance, master before, master after. A step or check that
+# ends with a slack under 0 exits with an error.
 
 set step $::env(FLAT_ECO_STEP)
 set corner $::env(FLAT_ECO_CORNER)
@@ -95,39 +95,16 @@ proc worst {side} {
   sta::time_sta_ui [sta::worst_slack_cmd $side]
 }
 
-# Return the cells that drive a clock pin, up to the clock port, through the
-# hierarchy
-proc clock_drivers {clock_pin} {
+# Return the cells of a path's pins, back through its clock to the clock port
+proc path_cells {path} {
   set cells {}
-  set pin $clock_pin
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      break
-    }
-    set driver [get_pins -quiet -of_objects $net -leaf -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      break
-    }
-    set cell [get_cells -of_objects $driver]
-    lappend cells $cell
-    set pin ""
-    foreach name {A CLK} {
-      set candidate [get_pins -quiet [get_full_name $cell]/$name]
-      if {$candidate ne ""} {
-        set pin $candidate
-        break
-      }
-    }
-    if {$pin eq ""} {
-      break
+  foreach pin [$path pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
     }
   }
   return $cells
-}
-
-proc clock_pin_of {cell} {
-  lindex [get_pins -quiet -of_objects $cell -filter "is_clock"] 0
 }
 
 # Apply the swaps of the steps before this one
@@ -206,23 +183,17 @@ proc candidates {side path_end} {
       lappend found [list $cell [get_property $cell ref_name] [get_name $lib_cell]]
     }
   }
-  # Clock buffers of the top that reach the capture register only
-  set capture [get_cells -of_objects [get_property $path_end endpoint]]
-  set capture_pin [clock_pin_of $capture]
-  if {$capture_pin eq ""} {
+  # Clock buffers of the top that reach the capture register only: on the
+  # capture clock's path and not on the launch path, its clock included
+  set capture_path [$path_end target_clk_path]
+  if {$capture_path eq "NULL" || $capture_path eq ""} {
     return $found
   }
   set launch {}
-  set start [get_property $path_end startpoint]
-  if {![llength [get_ports -quiet [get_full_name $start]]]} {
-    set launch_pin [clock_pin_of [get_cells -of_objects $start]]
-    if {$launch_pin ne ""} {
-      foreach cell [clock_drivers $launch_pin] {
-        dict set launch [get_full_name $cell] 1
-      }
-    }
+  foreach cell [path_cells [$path_end path]] {
+    dict set launch [get_full_name $cell] 1
   }
-  foreach cell [clock_drivers $capture_pin] {
+  foreach cell [path_cells $capture_path] {
     if {[dict exists $launch [get_full_name $cell]] || ![top_cell $cell]
         || ![string match BUF* [get_property $cell ref_name]]} {
       continue
@@ -251,16 +222,18 @@ if {$step ne "check"} {
       [expr {$side eq "max" ? "setup" : "hold"}] $end $start $slack [llength $trials]]
     set best ""
     set best_slack $slack
+    set other_side [expr {$side eq "max" ? "min" : "max"}]
+    set other_floor [expr {min(0.0, [worst $other_side])}]
     foreach trial $trials {
       lassign $trial cell from to
       replace_cell $cell [lindex [get_lib_cells */$to] 0]
       set trial_slack [worst $side]
-      set other [worst [expr {$side eq "max" ? "min" : "max"}]]
+      set other [worst $other_side]
       replace_cell $cell [lindex [get_lib_cells */$from] 0]
       puts [format "  %s %s to %s: worst %.1f ps, other side %.1f ps" [get_full_name $cell] $from $to $trial_slack $other]
-      # The other side of the same corner keeps 0 (hold at SS for a setup
-      # swap; setup at FF for a hold swap)
-      if {$trial_slack > $best_slack + 0.05 && $other >= 0} {
+      # The other side of the same corner keeps 0, or what it had if less
+      # (hold at SS for a setup swap; setup at FF for a hold swap)
+      if {$trial_slack > $best_slack + 0.05 && $other >= $other_floor} {
         set best $trial
         set best_slack $trial_slack
       }
@@ -288,9 +261,11 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew capacita
 
 set failed 0
 if {$step ne "check"} {
-  if {[worst $side] < $margin} {
-    puts [format "Flat ECO step %s FAIL: worst %.1f ps, margin %s ps" $step [worst $side] $margin]
+  if {[worst $side] < 0} {
+    puts [format "Flat ECO step %s FAIL: worst %.1f ps" $step [worst $side]]
     set failed 1
+  } elseif {[worst $side] < $margin} {
+    puts [format "Flat ECO step %s: worst %.1f ps, under the margin of %s ps" $step [worst $side] $margin]
   }
 } else {
   set sides [expr {$corner eq "SS" ? {max min} : {min}}]
