@@ -309,6 +309,19 @@ leave out taps unless stated.
        port and clock ECO, 0 in sign-off's routing check; DRC clean
      - 602.64 x 301.32 um L
      - mothwort_eq_run_Y.rst, mothwort_eq_signoff_Y.txt
+   * - Both levels, run Z, release 1.1.1 (not finished)
+     - b9c1973
+     - both levels built again on an empty build folder with the closing
+       stages of commit e5650a6 (port path repeaters under 70 ps, flat
+       timing ECO); the tile signed off (SIGNOFF PASS, 28 checks, as run
+       Y's); the top repeats run Y through global routing
+     - -45.7 (global routing, as run Y)
+     - not judged
+     - +5.0 (global routing)
+     - 0
+     - not reached
+     - 602.64 x 301.32 um L
+     - mothwort_eq_run_Z.rst
    * - Top, run S (stopped)
      - e4b7636
      - run P's filled database, a fourth port ECO round (corrected views,
@@ -338,7 +351,8 @@ output drive ECO in mothwort_eq_drive_trial_U.rst (trials),
 mothwort_eq_drive_V.rst (run V) and mothwort_eq_drive_W.rst (run W), its
 sign-off in mothwort_eq_signoff_W.txt and its views in handoff_W.rst;
 release 1.1.1's top in mothwort_eq_run_Y.rst (run Y) and its sign-off
-in mothwort_eq_signoff_Y.txt;
+in mothwort_eq_signoff_Y.txt, and both levels built again in
+mothwort_eq_run_Z.rst (run Z);
 release 1.2's power breakdown of run W in power_breakdown_W.rst and the
 tile's power ECO in eq_tile_power_X.rst, and the routing procedure's check
 in parts and clock keep-out in route_check_parts.rst.
