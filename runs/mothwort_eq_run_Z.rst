@@ -69,3 +69,40 @@ of 320 buffers and 2,778 resized cells, and -45.7 ps of setup.
 Run Z ran alone on the machine but for the continuous integration run
 (16:10 to 16:33) and the tile's sign-off; run Y's stages ran beside other
 work.
+
+Detailed routing and the first closing stage
+--------------------------------------------
+
+Detailed routing took 1 h 7 min 22 s on 12 threads (peak 30.3 GB) with run
+Y's violation counts in every pass (21,683, 2,507, 1,716, 39, 1, 1, 0).
+The final report read +8.4 ps of setup and -3.7 ps of hold, and the first
+setup ECO swapped 204 cells on 35 endpoints to +20.1 ps, as in run Y.
+
+Port and clock ECO, with the port path repeaters
+------------------------------------------------
+
+On the first setup ECO's database the views give ``scan_in[7]`` to
+``u_tile_14/scan_in`` +52.2 ps of setup (8 buffers), under the 70 ps
+margin, so the stage lays its repeaters again; no other port path is under
+it. The trunk balance chose run Y's two delay stages and 14 SLVT swaps
+(spread 69.9 to 23.7 ps at SS).
+
+- First start (19:05): the stage stopped on ``remove_buffers`` with
+  ``[ERROR GRT-0703] No segment was found in the routing that connects to the
+  pin position``, taking the old buffers out inside the incremental global
+  routing. The procedure had run before only as a trial on the global
+  routing database, where no incremental routing is open. A session on the
+  stage's saved inputs then took the old buffers out with the routing closed
+  and laid the 8 new ones inside it, and global routing ended without error.
+  The old buffers and their nets' wires are now taken out before the
+  incremental routing opens (``port_paths_take_out``).
+- Second start (19:20): the hold search, run between taking the old
+  buffers out and laying the new ones, read ``u_tile_14/scan_in`` as a
+  bare wire from the port at -38.5 ps and gave it 4 hold buffers. The
+  stage was stopped in its routing. The pins of relaid port paths are now
+  left out of the tile pins' hold search.
+- Third start (19:25): 8 repeaters over 606 um from (21.0, 3.0) um, 2 hold
+  buffers before ``u_tile_8/scan_in`` (2.8 ps), 33 register pins delayed,
+  54 new cells, 1,281 nets to route (1,181 beside new cells). Its detailed
+  routing had not ended when this record was written; the later closing
+  stages, the flat timing ECO included, have not run.

@@ -46,6 +46,10 @@ if {$balance} {
   set stages [clock_eco_stages]
 }
 
+# Take out the old repeaters of those port paths and their wires while the
+# incremental global routing is closed
+set port_paths [port_paths_take_out $port_paths]
+
 global_route -start_incremental
 remove_fillers
 set existing {}
@@ -182,9 +186,18 @@ foreach item $ends {
   lappend pins $end
 }
 
-# Every tile input pin, against its own margin
+# Every tile input pin, against its own margin, but for the ends of the port
+# paths whose repeaters are laid again below: their buffers are out at this
+# point, so their hold reads as a bare wire from the port (run Z:
+# u_tile_14/scan_in at -38.5 ps), and the trial of the new repeaters read
+# +213 ps of hold at FF there
+set relaid_ends [lmap path $port_paths {lindex $path 2}]
 foreach tile [get_cells -filter "ref_name == eq_tile" *] {
   foreach end [get_pins -of_objects $tile -filter "direction == input"] {
+    if {[get_full_name $end] in $relaid_ends} {
+      puts "Hold ECO: [get_full_name $end] left to the port path repeaters"
+      continue
+    }
     set slack [get_property $end slack_min]
     if {$slack eq "INF" || $slack >= $tile_hold_margin || [get_property $end is_clock]} {
       continue

@@ -7,8 +7,9 @@
 # global routes: nine repeaters over about 660 um, which turned back twice
 # and left two segments of 130 and 94 um whose inputs slewed 174 and 143 ps
 # (58 and 48 ps of wire delay), against 12 to 23 ps on its segments of 60 to
-# 76 um. Procedures for top_eco_ports.tcl; they need the timer's design and
-# an open incremental global routing.
+# 76 um. Procedures for top_eco_ports.tcl; they need the timer's design, and
+# port_paths_rebuffer an open incremental global routing, which
+# port_paths_take_out must come before.
 
 # Return {port cells pin} for each tile input pin under the setup margin
 # whose path starts at an input port through buffers of one load each
@@ -161,8 +162,37 @@ proc port_paths_route {x0 y0 x1 y1 step} {
   return $points
 }
 
-# Replace each path's buffers by buffers of buffer_cell about every spacing um
-# along its shortest way through the rows; return the number of buffers put in
+# Take out the buffers of each path, and the wires of its nets, before the
+# incremental global routing is opened: within it, the router looks for the
+# removed buffers' pins in the merged net's routes and stops (GRT-0703 on run
+# Z's routed database). Return the paths with no buffers left.
+proc port_paths_take_out {paths} {
+  set block [ord::get_db_block]
+  set emptied {}
+  foreach path $paths {
+    lassign $path port cells end
+    set path_nets [list [[$block findBTerm $port] getNet]]
+    foreach name $cells {
+      lappend path_nets [[[$block findInst $name] findITerm Y] getNet]
+    }
+    foreach net $path_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    if {[llength $cells] > 0} {
+      remove_buffers {*}$cells
+    }
+    puts "Port path $port to $end: [llength $cells] buffers and the wires of [llength $path_nets] nets taken out"
+    lappend emptied [list $port {} $end]
+  }
+  return $emptied
+}
+
+# Lay along each path, its old buffers taken out, buffers of buffer_cell
+# about every spacing um along its shortest way through the rows; return the
+# number of buffers put in
 proc port_paths_rebuffer {paths buffer_cell spacing} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -171,7 +201,7 @@ proc port_paths_rebuffer {paths buffer_cell spacing} {
   foreach path $paths {
     lassign $path port cells end
     if {[llength $cells] > 0} {
-      remove_buffers {*}$cells
+      error "port path: the buffers of $port to $end are still in, take them out first"
     }
     set bterm [$block findBTerm $port]
     set box [[lindex [$bterm getBPins] 0] getBBox]

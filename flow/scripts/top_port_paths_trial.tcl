@@ -41,7 +41,7 @@ set existing {}
 foreach instance [$block getInsts] {
   dict set existing [$instance getName] 1
 }
-set added [port_paths_rebuffer $paths BUFx16f_ASAP7_75t_SL $::env(TOP_PORT_PATH_SPACING)]
+set added [port_paths_rebuffer [port_paths_take_out $paths] BUFx16f_ASAP7_75t_SL $::env(TOP_PORT_PATH_SPACING)]
 set locked {}
 foreach instance [$block getInsts] {
   if {[dict exists $existing [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {

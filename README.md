@@ -43,13 +43,18 @@ The runs and their records are in [runs/README.rst](runs/README.rst).
   | Workload power, `make power` | idle at most 15%, partial at most 40% | not run |
   | Hand-off views and read-back, `make handoff` | every comparison within 3 ps | not run |
 
-  Run Y's databases are no longer on the build machine. The next layout of
-  1.1.1 (run Z) builds both levels again from this commit's files; two
-  closing stages of the top are new for it and have not run yet: the port
-  and clock ECO lays again the repeaters of each input port path to a
-  tile that keeps less than the tile pins' 70 ps setup margin on the
-  views, and a last stage swaps threshold voltages of the top's cells on
-  the design timed flat (`make -f flow/mothwort_eq.mk eco-flat`).
+  Run Y's databases are no longer on the build machine, so both levels
+  are being built again from committed files (run Z,
+  runs/mothwort_eq_run_Z.rst). Its tile signs off as run Y's (SIGNOFF
+  PASS, 28 checks) and its top repeats run Y's figures through detailed
+  routing (0 violations) and the first closing stage. Two closing stages
+  are new for it: the port and clock ECO lays again the repeaters of each
+  input port path to a tile that keeps less than the tile pins' 70 ps
+  setup margin on the views (`scan_in[7]` to `u_tile_14`, +52.2 ps), and
+  a last stage swaps threshold voltages of the top's cells on the design
+  timed flat (`make -f flow/mothwort_eq.mk eco-flat`). The port and clock
+  ECO with the files of commit __COMMIT__ had not finished its routing, and
+  the flat timing ECO had not run, when this status was written.
 - **Release 1.2** (power recovery; the specification, Power recovery) is
   not released and its work has stopped: its tile's views move port
   timing by up to 4.2 ps against the 1 ps that the top's budgets allow
