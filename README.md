@@ -53,7 +53,7 @@ The runs and their records are in [runs/README.rst](runs/README.rst).
   setup margin on the views (`scan_in[7]` to `u_tile_14`, +52.2 ps), and
   a last stage swaps threshold voltages of the top's cells on the design
   timed flat (`make -f flow/mothwort_eq.mk eco-flat`). The port and clock
-  ECO with the files of commit __COMMIT__ had not finished its routing, and
+  ECO with the files of commit 2b582ef had not finished its routing, and
   the flat timing ECO had not run, when this status was written.
 - **Release 1.2** (power recovery; the specification, Power recovery) is
   not released and its work has stopped: its tile's views move port
