@@ -73,5 +73,5 @@ figures and the output drive check pass.
 The top's closing stages now lay again the repeaters of any input port path
 to a tile under the tile pins' setup margin, and end with a flat timing
 ECO, which swaps threshold voltages of the top's cells on the design timed
-flat. Neither has run yet; the next layout of 1.1.1 (run Z) builds both
+flat. Neither has finished yet; the next layout of 1.1.1 (run Z) builds both
 levels again with them.

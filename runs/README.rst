@@ -314,12 +314,15 @@ leave out taps unless stated.
      - both levels built again on an empty build folder with the closing
        stages of commit e5650a6 (port path repeaters under 70 ps, flat
        timing ECO); the tile signed off (SIGNOFF PASS, 28 checks, as run
-       Y's); the top repeats run Y through global routing
-     - -45.7 (global routing, as run Y)
-     - not judged
-     - +5.0 (global routing)
+       Y's); the top repeats run Y through detailed routing and the first
+       setup ECO; the port and clock ECO stopped twice (GRT-0703 in the
+       port path repeaters; a bare pin's hold), its third start not
+       finished
+     - +20.1 (flow, after the first setup ECO, as run Y)
      - 0
-     - not reached
+     - -3.7 (flow, as run Y)
+     - 0
+     - 0 after detailed routing
      - 602.64 x 301.32 um L
      - mothwort_eq_run_Z.rst
    * - Top, run S (stopped)
