@@ -351,9 +351,12 @@ foreach instance [$block getInsts] {
 puts "Nets of cells within $::env(TOP_ECO_NEIGHBOUR_HALO) um of a new cell: $neighbour_nets"
 
 # Nets of the pins that stopped the router before are routed again as well
-# (names as the database holds them, brackets escaped)
+# (names as the database holds them, brackets escaped). The second pin
+# stopped run Y's next routing of this stage 95 minutes in (DRT-1231, net
+# net35005), before the retry below routed its net anew.
 set reroute_pins {
   {u_regbank.stage_y\[6\]$_SDFFCE_PN0P_/SI}
+  {u_correlator.preamble_x\[96\]$_SDFFCE_PN0P_/SE}
 }
 proc pin_net {name} {
   set block [ord::get_db_block]
