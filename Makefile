@@ -133,12 +133,15 @@ top-final: views
 	$(MAKE) -f flow/mothwort_eq.mk eco-all NUM_CORES=$(TOP_ROUTE_CORES)
 
 # Release 1.1: a buffer by every output pin, as an ECO on a copy of the 1.0
-# database, in a folder of its own
+# database, in a folder of its own. It runs alone (the top's sign-off waits
+# for it, below), so its routing gets the detailed routing's thread count;
+# the release 1.2 ECOs keep ECO_CORES.
 ECO_CORES ?= 8
+DRIVE_CORES ?= $(TOP_ROUTE_CORES)
 ECO_RESULTS = build/eco_drive/results/asap7/mothwort_eq/base
 
 eco-drive: top-final
-	$(MAKE) -f flow/mothwort_eq.mk eco-drive NUM_CORES=$(ECO_CORES)
+	$(MAKE) -f flow/mothwort_eq.mk eco-drive NUM_CORES=$(DRIVE_CORES)
 
 # Run a check once on its inputs: a stamp newer than every file of the first
 # argument marks a pass, so that make signoff started again after a cut skips
