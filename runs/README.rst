@@ -316,8 +316,8 @@ leave out taps unless stated.
        timing ECO); the tile signed off (SIGNOFF PASS, 28 checks, as run
        Y's); the top repeats run Y through detailed routing and the first
        setup ECO; the port and clock ECO stopped twice (GRT-0703 in the
-       port path repeaters; a bare pin's hold), its third start not
-       finished
+       port path repeaters; a bare pin's hold), its third start was cut
+       off in its routing and the build folder was lost
      - +20.1 (flow, after the first setup ECO, as run Y)
      - 0
      - -3.7 (flow, as run Y)
@@ -325,6 +325,20 @@ leave out taps unless stated.
      - 0 after detailed routing
      - 602.64 x 301.32 um L
      - mothwort_eq_run_Z.rst
+   * - Both levels, run AA, release 1.1.1 (not finished)
+     - b9c1973
+     - both levels built a third time on an empty build folder (files of
+       commit d69d29a on); the tile signed off (SIGNOFF PASS, 28 checks, as
+       run Y's); the top repeats run Y through detailed routing and the
+       first setup ECO; the port and clock ECO relaid ``scan_in[7]`` to
+       ``u_tile_14`` and routed 1,282 nets to 0 violations in 51 min
+     - +19.5 (flow, after the port and clock ECO)
+     - 0
+     - -5.5 (flow, after the port and clock ECO)
+     - 0
+     - 0 after detailed routing and after the port and clock ECO
+     - 602.64 x 301.32 um L
+     - mothwort_eq_run_AA.rst
    * - Top, run S (stopped)
      - e4b7636
      - run P's filled database, a fourth port ECO round (corrected views,
@@ -355,7 +369,8 @@ mothwort_eq_drive_V.rst (run V) and mothwort_eq_drive_W.rst (run W), its
 sign-off in mothwort_eq_signoff_W.txt and its views in handoff_W.rst;
 release 1.1.1's top in mothwort_eq_run_Y.rst (run Y) and its sign-off
 in mothwort_eq_signoff_Y.txt, and both levels built again in
-mothwort_eq_run_Z.rst (run Z);
+mothwort_eq_run_Z.rst (run Z) and a third time in
+mothwort_eq_run_AA.rst (run AA);
 release 1.2's power breakdown of run W in power_breakdown_W.rst and the
 tile's power ECO in eq_tile_power_X.rst, and the routing procedure's check
 in parts and clock keep-out in route_check_parts.rst.

@@ -1,0 +1,81 @@
+Both levels built a third time for release 1.1.1 (run AA)
+==========================================================
+
+Run AA builds the tile and the top again on an empty build folder, since
+run Z's databases are no longer on the build machine (15 cores, 47 GB). The
+design, constraints and flow through the top's first closing stage are
+those of runs Y and Z. The port and clock ECO runs with the files of commit
+d69d29a: as at commit 2b582ef (run Z's third start), with the net of
+``u_correlator.preamble_x[96]/SE``, on whose pin run Y's routing of this
+stage stopped (DRT-1231), routed anew from the start.
+
+Commands, from the files of commit b459b01 on:
+
+::
+
+    make views                                  # 22:31 to 23:14, Dec 30
+    make -k -j 2 top-final signoff-tile JOBS=4  # from 23:14
+
+Stage times (``scripts/stage_times.py build``), the machine otherwise
+quiet but for a routing trial on a copy of the tile (3 threads, 23:40 to
+00:00) and the tile's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run Z
+     - Run AA
+   * - Tile to GDS (detailed routing)
+     - 50 min (36 min 32 s)
+     - 42 min (31 min 26 s)
+   * - Top synthesis
+     - 2 min 16 s
+     - 2 min 21 s
+   * - Placement
+     - 6 min 48 s
+     - 7 min 48 s
+   * - Clock tree and repair
+     - 26 min 22 s
+     - 28 min 0 s
+   * - Global routing and repair
+     - 1 h 15 min 14 s
+     - 1 h 4 min 17 s
+   * - Detailed routing (12 threads)
+     - 1 h 7 min 22 s
+     - 53 min 37 s
+
+Tile
+----
+
+``make signoff-tile`` (``signoff run signoff/eq_tile.toml --out
+build/signoff/eq_tile -j 4``, 9 min 49 s) read SIGNOFF PASS, 28 checks,
+its record check passing 14 of 14 items against run Y's tile.
+
+Top through the first closing stage
+-----------------------------------
+
+Each figure read again has run Y's and run Z's value: after the tree
+-71.8 ps of setup before repair, 76 setup buffers and 1,135 hold buffers,
+then +5.5 ps of setup and +4.9 ps of hold; after global routing -45.7 ps
+of setup; detailed routing with the violation counts 21,683, 2,507, 1,716,
+39, 1, 1, 0 (peak 29.8 GB). The first setup ECO swapped 204 cells on 35
+endpoints to SLVT, to +20.1 ps.
+
+Port and clock ECO
+------------------
+
+As run Z's third start: the trunk balance chose two delay stages in front
+of ``clk_trunk_upper_left35572`` and 14 SLVT swaps (spread 23.7 ps at SS,
+29.0 ps at FF); the 8 old buffers of ``scan_in[7]`` to
+``u_tile_14/scan_in`` and the wires of their 9 nets were taken out, and 8
+repeaters laid over 606 um from (21.0, 3.0) um; 2 hold buffers before
+``u_tile_8/scan_in`` (2.8 ps), 33 register pins delayed, 54 new cells in
+all, 1,282 nets routed again (1,181 of them beside new cells). The router's
+passes over those nets, on 12 threads:
+
+::
+
+    pass          0       1
+    violations    1,967   420
+    minutes       16.6    16.7
