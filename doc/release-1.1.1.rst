@@ -73,5 +73,8 @@ figures and the output drive check pass.
 The top's closing stages now lay again the repeaters of any input port path
 to a tile under the tile pins' setup margin, and end with a flat timing
 ECO, which swaps threshold voltages of the top's cells on the design timed
-flat. Neither has finished yet; the next layout of 1.1.1 (run Z) builds both
-levels again with them.
+flat. Run AA builds both levels again with them (the run record "Both
+levels built a third time for release 1.1.1 (run AA)"): on its 1.0
+database the flat timing ECO's check sessions read setup +19.5 ps and hold
++13.2 ps at SS and hold +2.2 ps at FF. Its output drive ECO, and the
+sign-off and own checks on that database, have not finished.

@@ -76,6 +76,47 @@ passes over those nets, on 12 threads:
 
 ::
 
-    pass          0       1
-    violations    1,967   420
-    minutes       16.6    16.7
+    pass          0       1       2     3    4
+    violations    1,967   420     377   4    0
+    minutes       16.6    16.7    about 2.5 each, then 0.2
+
+The routing took 38 min 51 s (peak 34.5 GB) and ended with 0 violations
+(run Y's routing of this stage: 3 h 38 min with one stop on DRT-1231, 409
+of the router's markers left); the stage, its final report included, ran
+from 02:06 to 02:57. On the extracted wires of its final report the flow
+read +19.5 ps of setup and -5.5 ps of hold.
+
+Later closing stages
+--------------------
+
+Each on the database of the one before, as in run Y:
+
+- Setup ECO: 60 endpoints under 10 ps (tile pins 70 ps), 417 cells
+  swapped to SLVT; setup +19.5 ps, hold -5.5 ps at
+  ``u_tile_3/coef_data[64]``.
+- Hold ECO: ``clk_trunk_upper_left_branch_235576``,
+  ``clk_trunk_upper_left_branch_135577`` and the second delay stage
+  ``clk_delay_clk_trunk_upper_left35572_039968`` to SLVT; hold -5.5 to
+  +0.6 ps, setup +19.5 ps.
+- Output slew ECO: 5 drivers of ``soft_data`` pins to SLVT; the worst
+  output transition at SS with the constraints' loads 327.4 to 308.4 ps.
+- Flat timing ECO (``top_eco_flat.sh``, its first run on a top; 03:13 to
+  03:27 with its sessions on 12 threads, then the swaps and the final
+  report). Linked flat, the design read -6.1 ps of hold at FF on
+  ``u_lms.coef_data[64]`` to ``u_tile_3/coef_q[64]`` (D), as on run Y,
+  and +19.5 ps of setup at SS: the relaid ``scan_in[7]`` path no longer
+  binds (run Y: -13.8 ps). The hold step swapped five trunk buffers of the
+  upper-left quarter that clock ``u_tile_3`` and not ``u_lms`` to SLVT
+  (``clk_trunk_upper_left_branch_535573``, ``clk_trunk_upper_left_0_135567``,
+  ``clk_trunk_upper_left35572``, ``clk_trunk_upper_left_branch_335575``,
+  ``clk_trunk_upper_left_branch_435574``), -6.1 to +2.2 ps; the setup
+  step found setup at SS over its 5 ps margin and swapped nothing. Its
+  check sessions read setup +19.5 ps and hold +13.2 ps at SS, and hold
+  +2.2 ps at FF.
+
+``make top-final`` ended at 03:32 with the streamed GDS (``make -k -j 2
+top-final signoff-tile``: rc 0).
+
+Not run on run AA when this record was written: the output drive ECO
+(``make eco-drive``, started at 03:32 on 12 threads), its sign-off, the
+project's own checks on its database, workload power and ``make handoff``.

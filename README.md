@@ -43,18 +43,21 @@ The runs and their records are in [runs/README.rst](runs/README.rst).
   | Workload power, `make power` | idle at most 15%, partial at most 40% | not run |
   | Hand-off views and read-back, `make handoff` | every comparison within 3 ps | not run |
 
-  Run Y's databases are no longer on the build machine, so both levels
-  are being built again from committed files (run Z,
-  runs/mothwort_eq_run_Z.rst). Its tile signs off as run Y's (SIGNOFF
-  PASS, 28 checks) and its top repeats run Y's figures through detailed
-  routing (0 violations) and the first closing stage. Two closing stages
-  are new for it: the port and clock ECO lays again the repeaters of each
-  input port path to a tile that keeps less than the tile pins' 70 ps
-  setup margin on the views (`scan_in[7]` to `u_tile_14`, +52.2 ps), and
-  a last stage swaps threshold voltages of the top's cells on the design
-  timed flat (`make -f flow/mothwort_eq.mk eco-flat`). The port and clock
-  ECO with the files of commit 2b582ef had not finished its routing, and
-  the flat timing ECO had not run, when this status was written.
+  Run Y's databases are no longer on the build machine. Run AA
+  (runs/mothwort_eq_run_AA.rst) builds both levels again from committed
+  files (files of commit d69d29a for the closing stages): its tile signs
+  off as run Y's (SIGNOFF PASS, 28 checks), and its 1.0 database of the
+  top has finished all closing stages, with two that run Y did not have:
+  the port and clock ECO relaid the repeaters of `scan_in[7]` to
+  `u_tile_14` (its routing ended with 0 violations), and the flat timing
+  ECO (`make -f flow/mothwort_eq.mk eco-flat`) swapped five clock trunk
+  buffers ahead of `u_tile_3` to SLVT. On that database, linked flat, the
+  flat timing ECO's own check sessions read setup +19.5 ps and hold
+  +13.2 ps at SS and hold +2.2 ps at FF. The output drive ECO on it, the
+  full sign-off, the project's flat timing check and the other own checks
+  on the output drive database, workload power and `make handoff` have
+  not finished on run AA, so both misses above still stand, in
+  `signoff/pending` too.
 - **Release 1.2** (power recovery; the specification, Power recovery) is
   not released and its work has stopped: its tile's views move port
   timing by up to 4.2 ps against the 1 ps that the top's budgets allow
