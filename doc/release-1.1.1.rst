@@ -75,6 +75,7 @@ to a tile under the tile pins' setup margin, and end with a flat timing
 ECO, which swaps threshold voltages of the top's cells on the design timed
 flat. Run AA builds both levels again with them (the run record "Both
 levels built a third time for release 1.1.1 (run AA)"): on its 1.0
-database the flat timing ECO's check sessions read setup +19.5 ps and hold
-+13.2 ps at SS and hold +2.2 ps at FF. Its output drive ECO, and the
+database the design's flat timing check passes (setup +19.5 ps at SS, hold
++13.2 ps at SS and +2.2 ps at FF, the run record "Flat timing of run AA's
+1.0 database"). Its output drive ECO, and the
 sign-off and own checks on that database, have not finished.

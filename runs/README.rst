@@ -331,14 +331,16 @@ leave out taps unless stated.
        commit d69d29a on); the tile signed off (SIGNOFF PASS, 28 checks, as
        run Y's); the top repeats run Y through detailed routing and the
        first setup ECO; the port and clock ECO relaid ``scan_in[7]`` to
-       ``u_tile_14`` and routed 1,282 nets to 0 violations in 51 min
-     - +19.5 (flow, after the port and clock ECO)
+       ``u_tile_14`` and routed 1,282 nets to 0 violations in 51 min; the
+       flat timing ECO swapped 5 trunk buffers; flat timing of the 1.0
+       database PASS; the output drive ECO not finished
+     - +19.5 (flat, SS)
      - 0
-     - -5.5 (flow, after the port and clock ECO)
+     - +2.2 (flat, FF)
      - 0
      - 0 after detailed routing and after the port and clock ECO
      - 602.64 x 301.32 um L
-     - mothwort_eq_run_AA.rst
+     - mothwort_eq_run_AA.rst, flat_timing_AA.txt
    * - Top, run S (stopped)
      - e4b7636
      - run P's filled database, a fourth port ECO round (corrected views,

@@ -117,6 +117,18 @@ Each on the database of the one before, as in run Y:
 ``make top-final`` ended at 03:32 with the streamed GDS (``make -k -j 2
 top-final signoff-tile``: rc 0).
 
+Flat timing of the 1.0 database
+-------------------------------
+
+``FLAT_OUT=build/flat_1.0 scripts/flat_timing.sh`` (the project's flat
+timing check, 4 threads, 9 min 47 s beside the output drive ECO) on the
+1.0 database, before its output drive ECO: Flat timing PASS; setup
++19.5 ps at SS (``u_correlator.sum_q[7][5]``), hold +13.2 ps at SS and
++2.2 ps at FF (``u_tile_3/coef_q[64]``), port skew -25.9 ps at SS
+(limit 50 ps), no tile endpoint losing more than 0.2 ps of its hold
+flat. Summary in flat_timing_AA.txt. ``make flat-timing`` runs the same
+check on the output drive database, which has not finished.
+
 Not run on run AA when this record was written: the output drive ECO
 (``make eco-drive``, started at 03:32 on 12 threads), its sign-off, the
 project's own checks on its database, workload power and ``make handoff``.

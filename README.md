@@ -51,13 +51,15 @@ The runs and their records are in [runs/README.rst](runs/README.rst).
   the port and clock ECO relaid the repeaters of `scan_in[7]` to
   `u_tile_14` (its routing ended with 0 violations), and the flat timing
   ECO (`make -f flow/mothwort_eq.mk eco-flat`) swapped five clock trunk
-  buffers ahead of `u_tile_3` to SLVT. On that database, linked flat, the
-  flat timing ECO's own check sessions read setup +19.5 ps and hold
-  +13.2 ps at SS and hold +2.2 ps at FF. The output drive ECO on it, the
-  full sign-off, the project's flat timing check and the other own checks
-  on the output drive database, workload power and `make handoff` have
-  not finished on run AA, so both misses above still stand, in
-  `signoff/pending` too.
+  buffers ahead of `u_tile_3` to SLVT. On that database the project's flat
+  timing check (`scripts/flat_timing.sh`, run on the 1.0 database with
+  `FLAT_OUT=build/flat_1.0`; runs/flat_timing_AA.txt) reads Flat timing
+  PASS: setup +19.5 ps at SS, hold +13.2 ps at SS and +2.2 ps at FF
+  (`u_tile_3/coef_q[64]`), port skew -25.9 ps. The output drive ECO on
+  it, the full sign-off, `make flat-timing` and the other own checks on
+  the output drive database, workload power and `make handoff` have not
+  finished on run AA, so both misses above, of the last finished output
+  drive database, still stand, in `signoff/pending` too.
 - **Release 1.2** (power recovery; the specification, Power recovery) is
   not released and its work has stopped: its tile's views move port
   timing by up to 4.2 ps against the 1 ps that the top's budgets allow
