@@ -129,6 +129,20 @@ timing check, 4 threads, 9 min 47 s beside the output drive ECO) on the
 flat. Summary in flat_timing_AA.txt. ``make flat-timing`` runs the same
 check on the output drive database, which has not finished.
 
-Not run on run AA when this record was written: the output drive ECO
-(``make eco-drive``, started at 03:32 on 12 threads), its sign-off, the
-project's own checks on its database, workload power and ``make handoff``.
+Output drive ECO
+----------------
+
+``make eco-drive`` (12 threads, files of commit 0172305 on) started at
+03:32 on a copy of the 1.0 database. As in run Y it placed 556 pin
+buffers and 73 repeaters; the placement estimate with 10 fF gave a worst
+pin transition of 72.3 ps and a worst new cell input of 137.9 ps. Its first
+routing attempt of the 1,185 changed nets took about 20 minutes (pass 0:
+361 violations in 1 min 43 s) and left 18 violations, as run Y's (3 h 38 min
+for the whole routing on 8 threads), and the second attempt, with 8 held
+nets movable, was running at 03:57. The ECO had not ended when this record
+was written.
+
+Not run on run AA: the output drive ECO's end, its sign-off
+(``signoff/mothwort_eq_drive.toml``), ``make flat-timing`` and the other
+own checks on its database, the sign-off of the 1.0 top, workload power and
+``make handoff``.
