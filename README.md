@@ -52,8 +52,9 @@ The runs and their records are in [runs/README.rst](runs/README.rst).
   `u_tile_14` (its routing ended with 0 violations), and the flat timing
   ECO (`make -f flow/mothwort_eq.mk eco-flat`) swapped five clock trunk
   buffers ahead of `u_tile_3` to SLVT. On that database the project's flat
-  timing check (`scripts/flat_timing.sh`, run on the 1.0 database with
-  `FLAT_OUT=build/flat_1.0`; runs/flat_timing_AA.txt) reads Flat timing
+  timing check (`scripts/flat_timing.sh` with the files of commit b91ab91,
+  run on the 1.0 database with `FLAT_OUT=build/flat_1.0`;
+  runs/flat_timing_AA.txt) reads Flat timing
   PASS: setup +19.5 ps at SS, hold +13.2 ps at SS and +2.2 ps at FF
   (`u_tile_3/coef_q[64]`), port skew -25.9 ps. The output drive ECO on
   it, the full sign-off, `make flat-timing` and the other own checks on
@@ -114,7 +115,7 @@ own checks on its database with those of commit c815d51.
 | Idle and partial-load power against full load | at most 15% and 40% | 4.35% and 28.10% (`make power`, run T) | 4.35% and 28.10% (`make power`, run W) | not run |
 | Scan shift, every chain | all chains shift | tile PASS; top 9 chains PASS (run T) | top 9 chains PASS (run W) | top 9 chains PASS |
 | No control output unknown after reset | none | PASS on the RTL and on run T's netlists | PASS on run W's netlists | PASS on the netlists |
-| Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run T) | setup +13.5 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run W) | FAIL: setup -13.8 ps (SS), hold -6.1 ps (FF), as above; hold +13.4 ps (SS); inside the tiles +10.4 ps at FF |
+| Flat timing | slack at least 0 | setup +11.6 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run T) | setup +13.5 ps (SS), hold +10.9 ps (SS) and +3.0 ps (FF); inside the tiles +10.3 ps at FF (run W) | FAIL: setup -13.8 ps (SS), hold -6.1 ps (FF), as above; hold +13.4 ps (SS); inside the tiles +10.4 ps at FF. Run AA's 1.0 database, before its output drive: PASS, setup +19.5 ps (SS), hold +13.2 ps (SS) and +2.2 ps (FF), inside the tiles +10.4 ps at FF (runs/flat_timing_AA.txt) |
 | Placed cells | about 418,000 | 448,013 (16 x 24,236 + 60,237), no fill or taps (run T) | 448,716 (16 x 24,236 + 60,940) (run W) | 448,670 (16 x 24,236 + 60,894) (`make figures`) |
 | Synthesized top | | 45,084 cells as sign-off counts them (run T) | the same netlist | 45,421 cells as sign-off counts them (run Y top sign-off) |
 | Hand-off read-back | every comparison within 3 ps | all pass: inputs within 0.01 ps, outputs within 0.4 ps of flat timing (run T) | all 92 pass: inputs within 0.01 ps, outputs within 0.3 ps of flat timing (run W) | not run |
