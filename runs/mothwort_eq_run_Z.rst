@@ -104,7 +104,7 @@ it. The trunk balance chose run Y's two delay stages and 14 SLVT swaps
 - Third start (19:25): 8 repeaters over 606 um from (21.0, 3.0) um, 2 hold
   buffers before ``u_tile_8/scan_in`` (2.8 ps), 33 register pins delayed,
   54 new cells, 1,281 nets to route (1,181 beside new cells). Its detailed
-  routing was cut off with the machine's session, and the build folder
+  routing was cut off when the machine stopped, and the build folder
   was not kept; the later closing stages, the flat timing ECO included,
   never ran on run Z. Run AA (mothwort_eq_run_AA.rst) builds both levels
   again.
