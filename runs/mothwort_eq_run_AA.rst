@@ -139,8 +139,11 @@ pin transition of 72.3 ps and a worst new cell input of 137.9 ps. Its first
 routing attempt of the 1,185 changed nets took about 20 minutes (pass 0:
 361 violations in 1 min 43 s) and left 18 violations, as run Y's (3 h 38 min
 for the whole routing on 8 threads), and the second attempt, with 8 held
-nets movable, was running at 03:57. The ECO had not ended when this record
-was written.
+nets movable (``_11425_``, ``_09396_``, ``net39092``, ``net38691``,
+``net35478``, ``net38937``, ``net38904``, ``_37542_``), ended with 0
+violations at about 04:10. The router's checker over 113 parts of the die
+was at its fifth part at 04:12; the ECO had not ended when this record was
+written.
 
 Not run on run AA: the output drive ECO's end, its sign-off
 (``signoff/mothwort_eq_drive.toml``), ``make flat-timing`` and the other
